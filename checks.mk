@@ -3,7 +3,7 @@
 # ============================================================================
 
 CHECKS_DIR        ?= build/checks
-CHECK_ODB         ?= $(if $(wildcard $(FLOW_DIR)/6_final.odb),$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/4_2_place.odb)
+CHECK_ODB         ?= $(if $(wildcard $(FLOW_DIR)/7_final.odb),$(FLOW_DIR)/7_final.odb,$(FLOW_DIR)/4_2_place.odb)
 SCAN_CHAIN_LIST   ?= $(FLOW_DIR)/4_1_global.chains
 FLOORPLAN_SUMMARY ?= $(FLOW_DIR)/2_floorplan.json
 SLVT_LIMIT_PCT    := 35

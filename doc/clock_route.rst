@@ -63,7 +63,11 @@ free root.
 
 Each register that synthesis left ungated hangs on the free root of its
 column, and each clock gate on the tap of the column that holds the middle
-of its registers. The gate itself is placed at that middle, because the
+of its registers. The free root is driven from the trunk beside its tap,
+not from the tap's own net: the builder grows a tree on the tap net, and in
+run R11 a free root below that tree put three more buffer levels (about
+75 ps) ahead of the free registers, which were then the latest in the
+block (377 ps against the 350 ps limit). The gate itself is placed at that middle, because the
 tree builder moves the driver of every listed net there in any case. A gate
 with more than 64 registers is split by x into clones that share its
 enable, so that no gated tree is deeper than a free one. Every clock gate is
@@ -82,10 +86,12 @@ gates among their registers.
 -----------
 
 The builder balances no gated branch against a free one. After the trees
-are built, every branch below a tap is padded at its root with BUFx2 cells
-of about 14 ps until its mean arrival is within half a buffer of the target.
-A branch is either a clock gate with its registers or a largest subtree that
-holds no clock gate. The target is the arrival that the earliest nine tenths
+are built, every branch below a tap or a free root is padded at its root
+with BUFx2 cells of about 14 ps until its mean arrival is within half a
+buffer of the target. A branch is either a clock gate with its registers or
+a leaf buffer of a subtree that holds no clock gate. Padding at the leaves
+takes up the spread inside the free trees, whose far leaves arrived up to
+75 ps after the near ones in run R11. The target is the arrival that the earliest nine tenths
 of the registers reach, so that the few deepest gated branches do not set
 the insertion delay of the whole block.
 
@@ -102,6 +108,9 @@ pin as the rows allow, which keep both the long wire and the pin's load off
 the register net. The driver is chosen so that the SRAM is clocked 10 to
 20 ps before the mean register arrival, the choice is corrected once the
 pair is legal, and delay buffers ahead of the pair make up any shortfall.
+The candidates include the taps and free roots as well as the tree's own
+buffers: in run R11 the SRAM of exchange-context bank 0 found no tree buffer
+early enough within reach and was clocked 49 ps after the mean.
 
 2.5 Budget
 ----------
@@ -148,8 +157,8 @@ cells without taps and fill.
 4. Route
 ========
 
-Signals route on M2 to M7 in global routing and may use M1 in detailed
-routing. Clock nets route on M4 to M7, and M8 and M9 carry only the power
+Signals route on M2 to M7 in global and detailed routing; M1 holds the
+cells' pins, which the router reaches through V1. Clock nets route on M4 to M7, and M8 and M9 carry only the power
 mesh. Global routing runs with a capacity adjustment of 0.25 on every layer
 and must end without overflow. Setup and hold are repaired again on global
 route parasitics, with the settings above.
@@ -163,7 +172,10 @@ Detailed routing takes most of the stage, so it starts only when the worst
 setup slack after repair at global route is above -2% of the period
 (-23.5 ps). The technology LEF holds no antenna rules and the kit has no
 diode, so the antenna check finds nothing and repair runs only if it ever
-does. Detailed routing ends after at most 64 iterations. The router's
+does. Detailed routing ends after at most 64 iterations. It runs as a stage of
+its own from the global route database, whose guides it keeps, so that a
+change to detailed routing does not repeat global routing and repair. The
+router has a thread count of its own (8), pinned so that a run repeats. The router's
 markers, the antenna nets and the timing on extracted parasitics at both
 corners are printed at the end of the stage.
 
@@ -212,7 +224,8 @@ The following table lists the stages after placement.
 Target        Database              Work
 ============  ====================  ==============================================
 cts           5_cts.odb             trunk, trees, padding, SRAM clocks, repair
-route         6_route.odb           global route, repair, detailed route
+grt           6_1_grt.odb           global route and repair on its parasitics
+route         6_route.odb           antennas and detailed route
 finish        7_final.odb, .gds     fill, DEF, netlist, GDS
 clock-report  7_final_clock.rpt     insertion and skew per SRAM and port group
 signoff       build/signoff/full    the whole chain and a whole sign-off run

@@ -7,8 +7,9 @@ CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 BACKEND      := flow/corners.tcl flow/backend_config.tcl flow/slack.tcl $(COMMON)
 SIGNOFF_FULL ?= build/signoff/full
 
-.PHONY: cts route finish clock-report clock-report-bad test-clock-report signoff route-image
+.PHONY: cts grt route finish clock-report clock-report-bad test-clock-report signoff route-image
 cts:    $(FLOW_DIR)/5_cts.odb
+grt:    $(FLOW_DIR)/6_1_grt.odb
 route:  $(FLOW_DIR)/6_route.odb
 finish: $(FLOW_DIR)/7_final.gds
 
@@ -22,11 +23,17 @@ $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_2_place.odb FORCE
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^(cts|slack):|Error|ERROR"
 
-# ---- Global and detailed route ----------------------------------------------
-$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,flow/route.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/5_cts.odb)
+# ---- Global route and repair ------------------------------------------------
+$(FLOW_DIR)/6_1_grt.stamp: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,flow/route.tcl flow/route_config.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/5_cts.odb)
+$(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/6_1_grt.stamp
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/6_1_grt.log | grep -E "^(route|slack):|overflow|Error|ERROR"
+
+# ---- Detailed route ---------------------------------------------------------
+$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/6_1_grt.odb FORCE
+	$(call stamp,flow/detail_route.tcl flow/route_config.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/6_1_grt.odb)
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/6_route.log | grep -E "^(route|slack):|overflow|DRT-0199|Error|ERROR"
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/6_route.log | grep -E "^(route|slack):|DRT-0199|Error|ERROR"
 
 # ---- Fill and final views ---------------------------------------------------
 $(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_route.odb FORCE
@@ -81,12 +88,15 @@ test-clock-report:
 # ============================================================================
 
 # A run empties its folder, so each run is given a folder of its own. The
-# clock report runs after the verdict, and a miss in either fails the target.
+# clock report and the own checks run after the verdict, on the final
+# database, and a miss in any of them fails the target.
 signoff: $(FLOW_DIR)/7_final.gds
 	@grep -q '^odb *= *"$(FLOW_DIR)/7_final.odb"' signoff/nqe.toml \
 	    || { echo "signoff/nqe.toml does not name $(FLOW_DIR)/7_final.odb"; exit 1; }
 	@status=0; signoff run signoff/nqe.toml -j 8 --out $(SIGNOFF_FULL) || status=1; \
-	    $(MAKE) --no-print-directory clock-report || status=1; exit $$status
+	    $(MAKE) --no-print-directory clock-report || status=1; \
+	    $(MAKE) --no-print-directory -k CHECK_ODB=$(FLOW_DIR)/7_final.odb own-checks selftests || status=1; \
+	    exit $$status
 
 route-image: $(FLOW_DIR)/6_route.odb
 	$(PYTHON_EXE) scripts/layout_image.py --def $(FLOW_DIR)/6_route.def --lef $(TECH_LEF) $(LEFS) \

@@ -26,11 +26,6 @@ set hold_area_pct       10
 set hold_count_pct      30
 set hold_delay_cells    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# ---- Routing ----------------------------------------------------------------
-set route_adjustment    0.25
-set detail_layers       {M1 M7}
-set detail_iterations   64
-
 # ---- Finish -----------------------------------------------------------------
 set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

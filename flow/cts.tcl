@@ -160,10 +160,14 @@ proc column_of {x} {
     global core_x0 column_width clock_taps
     return [expr {max(0, min($clock_taps - 1, int(($x - $core_x0) / $column_width)))}]
 }
+# The free root hangs on the trunk beside its tap, not on the tap's own net:
+# the builder grows a tree on the tap net, and a free root below that tree
+# put three more levels, about 75 ps, ahead of the free registers (R11).
 set free_nets {}
 for {set column 0} {$column < $clock_taps} {incr column} {
+    set tap_input [[[$block findInst clk_trunk3_$column] findITerm A] getNet]
     lappend free_nets [clock_buffer clk_free_$column $tap_buffer [lindex $tap_x $column] [expr {$row_y - 0.54}] \
-        [lindex $tap_nets $column]]
+        $tap_input]
 }
 set gated_nets {}
 set gates_at [lrepeat $clock_taps 0]
@@ -257,7 +261,10 @@ proc registers_below {net} {
     return [list $found $gated]
 }
 
-# Branches to pad: each clock gate, and each largest subtree with none.
+# Branches to pad: each clock gate with its registers, and each leaf buffer
+# of a subtree that holds no clock gate. Padding at the leaves takes up the
+# spread inside the free trees, whose far leaves came 75 ps after the near
+# ones (R11).
 proc branches {net} {
     set found {}
     foreach load [$net getITerms] {
@@ -272,7 +279,11 @@ proc branches {net} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
             lassign [registers_below $output] below gated
-            if {$gated} {
+            set leaf 0
+            foreach sink [$output getITerms] {
+                if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} { set leaf 1 }
+            }
+            if {$gated || !$leaf} {
                 lappend found {*}[branches $output]
             } elseif {[llength $below]} {
                 lappend found [list $load $below]
@@ -292,12 +303,12 @@ proc spread {label pins} {
 }
 
 proc report_taps {stage} {
-    global tap_nets
-    puts "cts: spread under each tap, $stage"
+    global tap_nets free_nets
+    puts "cts: spread under each tap and free root, $stage"
     set all {}
-    foreach net $tap_nets {
+    foreach net [concat $tap_nets $free_nets] {
         set pins [lindex [registers_below $net] 0]
-        spread [string map {clk_trunk3_ tap _clk ""} [$net getName]] $pins
+        spread [string map {clk_trunk3_ tap clk_free_ free _clk ""} [$net getName]] $pins
         lappend all {*}$pins
     }
     return [spread all $all]
@@ -316,7 +327,7 @@ report_taps "as built"
 # first and inserts afterwards, because an arrival read after an insertion
 # times the whole block again.
 set branch_list {}
-foreach net $tap_nets { lappend branch_list {*}[branches $net] }
+foreach net [concat $tap_nets $free_nets] { lappend branch_list {*}[branches $net] }
 set means [lmap branch $branch_list { mean [lmap pin [lindex $branch 1] { arrival $pin }] }]
 set weighted {}
 foreach branch $branch_list mean $means { lappend weighted [list $mean [llength [lindex $branch 1]]] }
@@ -364,9 +375,13 @@ puts "cts: $pads pad buffers"
 set register_mean [report_taps "after padding"]
 lassign $sram_lead_ps lead_least lead_most
 set sram_target [expr {$register_mean - ($lead_least + $lead_most) / 2.0}]
+# The candidates include the taps and free roots, so that an SRAM far from
+# the tree's early buffers can still be fed early enough.
 set tree_drivers {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] && ![string match clk_pad* [$inst getName]]} continue
+    set name [$inst getName]
+    if {![string match clkbuf* $name] && ![string match clk_pad* $name] && ![string match clk_free_* $name] \
+            && ![string match clk_trunk3_* $name]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || ![llength [lindex [registers_below $output] 0]]} continue
     lappend tree_drivers [list [$inst findITerm Y] [arrival [$inst findITerm Y]]]

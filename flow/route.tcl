@@ -1,10 +1,11 @@
 # ============================================================================
-# route.tcl : global route, repair, antennas and detailed route
+# route.tcl : global route and repair on its parasitics
 # ============================================================================
 
 set stage_input 5_cts.odb
 source flow/corners.tcl
 source flow/backend_config.tcl
+source flow/route_config.tcl
 set ::clock_tree_built 1
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
@@ -84,32 +85,3 @@ if {$worst_ps < $limit_ps && [info exists ::env(ROUTE_ANYWAY)]} {
 }
 
 write_db $out_dir/6_1_grt.odb
-
-# ============================================================================
-# Antennas
-# ============================================================================
-
-# The technology LEF carries no antenna rules and the kit has no diode, so
-# repair runs only if the check ever finds a net.
-if {[check_antennas -report_file $reports.antenna_grt]} {
-    repair_antennas -iterations 3
-    check_placement
-}
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-set_routing_layers -signal [join $detail_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports.drc -droute_end_iter $detail_iterations -verbose 1
-set markers [expr {[file exists $reports.drc] ? [llength [regexp -all -inline -line {^violation type} [exec cat $reports.drc]]] : 0}]
-puts "route: $markers router violations, [check_antennas -report_file $reports.antenna] antenna nets"
-
-# The router's patches go with extraction, so the views are written first.
-write_db $out_dir/6_route.odb
-write_def $out_dir/6_route.def
-
-# ---- Timing on extracted parasitics -----------------------------------------
-extract_corners $reports.spef {slow fast}
-report_slack "detailed route"
-report_hold_buffers $hold_area_pct

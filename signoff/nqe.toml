@@ -37,8 +37,8 @@ sdc  = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/7_final.odb"
+gds   = "build/flow/7_final.gds"
 
 # ---- Scan -------------------------------------------------------------------
 

@@ -1,0 +1,13 @@
+# ============================================================================
+# route_config.tcl : global and detailed routing settings
+# ============================================================================
+
+# Kept apart from the clock tree's settings, so that a change here repeats
+# only the routing stages.
+set route_adjustment    0.25
+# Signals route on M2 to M7, as in global routing; M1 holds the cells' pins
+# and the router reaches them through V1. M8 and M9 carry only the grid.
+set detail_layers       {M2 M7}
+set detail_iterations   64
+set detail_threads      8
+
