@@ -375,13 +375,15 @@ puts "cts: $pads pad buffers"
 set register_mean [report_taps "after padding"]
 lassign $sram_lead_ps lead_least lead_most
 set sram_target [expr {$register_mean - ($lead_least + $lead_most) / 2.0}]
-# The candidates include the taps and free roots, so that an SRAM far from
-# the tree's early buffers can still be fed early enough.
+# The candidates include the trunk's last split, the taps and the free
+# roots, so that an SRAM far from the tree's early buffers can still be fed
+# early enough: in a trial, the SRAM of exchange-context bank 0 came 47 ps
+# after the mean from the earliest tree buffer within reach.
 set tree_drivers {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match clkbuf* $name] && ![string match clk_pad* $name] && ![string match clk_free_* $name] \
-            && ![string match clk_trunk3_* $name]} continue
+            && ![string match clk_trunk3_* $name] && ![string match clk_trunk2_* $name]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || ![llength [lindex [registers_below $output] 0]]} continue
     lappend tree_drivers [list [$inst findITerm Y] [arrival [$inst findITerm Y]]]
@@ -427,7 +429,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---- Late pins move to an earlier driver ------------------------------------
-for {set retry 0} {$retry < 2} {incr retry} {
+for {set retry 0} {$retry < 4} {incr retry} {
     set moved 0
     set corrected {}
     foreach feed $feeds {
@@ -435,7 +437,10 @@ for {set retry 0} {$retry < 2} {incr retry} {
         if {[arrival $pin] > $register_mean - $lead_least} {
             set aim [expr {$aim - ([arrival $pin] - $sram_target)}]
             set driver [pick_driver $pin_x $pin_y $aim]
-            if {$driver eq ""} continue
+            if {$driver eq ""} {
+                lappend corrected $feed
+                continue
+            }
             set far [$block findInst $buffer]
             set input [$far findITerm A]
             $input disconnect
