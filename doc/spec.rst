@@ -616,7 +616,7 @@ pins below them, in R0 or MY so that their pin edges face a routing channel:
 the four entry buffers as two face-to-face pairs, the completion staging
 macro, the eight exchange contexts as four stacks of two in two face-to-face
 pairs, then the queue base, SQ and CQ pointer and coalescing macros. Signals
-route on M1 to M7. M8 and M9 carry a power mesh fed from bumps on a 50 um
+route on M1 to M7, M1 only at the cells' pins. M8 and M9 carry a power mesh fed from bumps on a 50 um
 pitch.
 
 The clock enters at mid-edge. A trunk runs north to the die centre and splits
@@ -654,3 +654,27 @@ figures.
    stress              random mix with back-pressure on every output
    models              one case for each counterexample of the protocol models
    ==================  ====================================================================
+
+14. RTL freeze
+==============
+
+The RTL is frozen. The frozen source is the content of rtl/ at commit
+a61811c, the last commit that changed it; the flow, constraints, testbench
+and documents may change after it. From freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason.
+
+The floorplan frozen with it has the outline below, as the floorplan stage
+of run R12 made it (build/flow/2_floorplan.json and the placed DEF).
+
+.. table:: Frozen outline
+
+   ====================  =============================
+   Item                  Value
+   ====================  =============================
+   Die                   349.272 x 142.560 um
+   Die area              49,792 um2
+   Core                  344.952 x 138.240 um
+   Core area             47,686 um2
+   Pins                  all on the south edge
+   ====================  =============================
