@@ -168,9 +168,11 @@ With about 540 trees, most of them in the crowded west half, global routing
 did not leave overflow with those rules in place, so the route stage clears
 them and the clock nets route at the normal pitch.
 
-Detailed routing takes most of the stage, so it starts only when the worst
-setup slack after repair at global route is above -2% of the period
-(-23.5 ps). The technology LEF holds no antenna rules and the kit has no
+Detailed routing is the longest stage, so a trial starts it only when the
+worst setup slack after repair at global route is above -2% of the period
+(-23.5 ps). The stage prints where the run stands against that bar and goes
+on in any case, because the chain must reach a routed database and a verdict
+however the timing stands. The technology LEF holds no antenna rules and the kit has no
 diode, so the antenna check finds nothing and repair runs only if it ever
 does. Detailed routing ends after at most 64 iterations. It runs as a stage of
 its own from the global route database, whose guides it keeps, so that a

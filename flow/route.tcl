@@ -53,13 +53,10 @@ global_route -end_incremental -congestion_report_file $reports.congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
 # The platform bars the HB delay cells, which give hold the most delay for
-# their area. Hold repair here takes a quarter of an hour, and a run meant
-# only for a verdict can leave it to the tree stage's repair.
-if {![info exists ::env(ROUTE_ANYWAY)]} {
-    unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_count_pct
-    set_dont_use $hold_delay_cells
-}
+# their area. Hold repair here takes about a quarter of an hour.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_count_pct
+set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement -max_displacement {600 200}
 global_route -end_incremental -congestion_report_file $reports.congestion
@@ -72,16 +69,16 @@ report_hold_buffers $hold_area_pct
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -unique_paths_to_endpoint \
     -scenes slow -fields {fanout cap slew} -digits 1 > $reports.repaired_paths
 
-# Detailed routing takes most of the stage, so it starts only from timing
-# that is nearly met. The routed wires then come out a little faster. A run
-# meant only to reach a verdict sets ROUTE_ANYWAY and goes on regardless.
+# Detailed routing is the longest stage, and its wires come out a little
+# faster than global routing's, so a trial should start it only from setup
+# within 2% of the period. The stage says where the run stands against that
+# bar and goes on, because the chain must reach a routed database and a
+# verdict however the timing stands.
 set limit_ps [expr {-0.02 * $clock_period_ps}]
 set worst_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$worst_ps < $limit_ps && [info exists ::env(ROUTE_ANYWAY)]} {
-    puts [format "route: setup at %.1f ps after global route, below %.1f ps, routed anyway" $worst_ps $limit_ps]
-} elseif {$worst_ps < $limit_ps} {
-    write_db $reports.grt_failed.odb
-    error [format "route: setup at %.1f ps after global route, below %.1f ps" $worst_ps $limit_ps]
+if {$worst_ps < $limit_ps} {
+    puts [format "route: setup at %.1f ps after global route, below the %.1f ps bar for detailed routing" \
+        $worst_ps $limit_ps]
 }
 
 write_db $out_dir/6_1_grt.odb
