@@ -181,6 +181,13 @@ router has a thread count of its own (8), pinned so that a run repeats. The rout
 markers, the antenna nets and the timing on extracted parasitics at both
 corners are printed at the end of the stage.
 
+The last setup and hold misses are repaired on the routed database by a
+scripted ECO stage. It extracts parasitics from the wires, repairs setup
+and then hold with the settings above, legalizes, takes the wires off every
+net on a pin of a new, moved or resized cell, routes those nets again
+globally and in detail, and extracts and reports the timing again. Every
+other wire stays as routed.
+
 5. Finish
 =========
 
@@ -228,6 +235,7 @@ Target        Database              Work
 cts           5_cts.odb             trunk, trees, padding, SRAM clocks, repair
 grt           6_1_grt.odb           global route and repair on its parasitics
 route         6_route.odb           antennas and detailed route
+eco           6_2_eco.odb           repair on extracted parasitics, rerouting
 finish        7_final.odb, .gds     fill, DEF, netlist, GDS
 clock-report  7_final_clock.rpt     insertion and skew per SRAM and port group
 signoff       build/signoff/full    the whole chain and a whole sign-off run

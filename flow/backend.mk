@@ -7,10 +7,11 @@ CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 BACKEND      := flow/corners.tcl flow/backend_config.tcl flow/slack.tcl $(COMMON)
 SIGNOFF_FULL ?= build/signoff/full
 
-.PHONY: cts grt route finish clock-report clock-report-bad test-clock-report signoff route-image
+.PHONY: cts grt route eco finish clock-report clock-report-bad test-clock-report signoff route-image
 cts:    $(FLOW_DIR)/5_cts.odb
 grt:    $(FLOW_DIR)/6_1_grt.odb
 route:  $(FLOW_DIR)/6_route.odb
+eco:    $(FLOW_DIR)/6_2_eco.odb
 finish: $(FLOW_DIR)/7_final.gds
 
 # ============================================================================
@@ -35,9 +36,15 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/6_1_grt.odb FORCE
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/6_route.log | grep -E "^(route|slack):|DRT-0199|Error|ERROR"
 
+# ---- Timing repair on the routed database -----------------------------------
+$(FLOW_DIR)/6_2_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,flow/eco.tcl flow/route_config.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/6_route.odb)
+$(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_2_eco.stamp
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_2_eco.log | grep -E "^(eco|slack):|Error|ERROR"
+
 # ---- Fill and final views ---------------------------------------------------
-$(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,flow/finish.tcl flow/backend_config.tcl $(OR_COMMON) $(FLOW_DIR)/6_route.odb)
+$(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_2_eco.odb FORCE
+	$(call stamp,flow/finish.tcl flow/backend_config.tcl $(OR_COMMON) $(FLOW_DIR)/6_2_eco.odb)
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/7_final.stamp
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/7_final.log | grep -E "^finish:|Error|ERROR"
 
@@ -98,6 +105,6 @@ signoff: $(FLOW_DIR)/7_final.gds
 	    $(MAKE) --no-print-directory -k CHECK_ODB=$(FLOW_DIR)/7_final.odb own-checks selftests || status=1; \
 	    exit $$status
 
-route-image: $(FLOW_DIR)/6_route.odb
-	$(PYTHON_EXE) scripts/layout_image.py --def $(FLOW_DIR)/6_route.def --lef $(TECH_LEF) $(LEFS) \
-	    --out $(FLOW_DIR)/6_route.png --width 1400
+route-image: $(FLOW_DIR)/6_2_eco.odb
+	$(PYTHON_EXE) scripts/layout_image.py --def $(FLOW_DIR)/6_2_eco.def --lef $(TECH_LEF) $(LEFS) \
+	    --out $(FLOW_DIR)/6_2_eco.png --width 1400

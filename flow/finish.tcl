@@ -2,7 +2,7 @@
 # finish.tcl : fill, final database, DEF and netlist
 # ============================================================================
 
-set stage_input 6_route.odb
+set stage_input 6_2_eco.odb
 source flow/open.tcl
 source flow/backend_config.tcl
 
