@@ -177,7 +177,7 @@ diode, so the antenna check finds nothing and repair runs only if it ever
 does. Detailed routing ends after at most 64 iterations. It runs as a stage of
 its own from the global route database, whose guides it keeps, so that a
 change to detailed routing does not repeat global routing and repair. The
-router has a thread count of its own (8), pinned so that a run repeats. The router's
+router has a thread count of its own (12, the stage runs alone), pinned so that a run repeats. The router's
 markers, the antenna nets and the timing on extracted parasitics at both
 corners are printed at the end of the stage.
 

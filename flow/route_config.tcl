@@ -9,5 +9,5 @@ set route_adjustment    0.25
 # and the router reaches them through V1. M8 and M9 carry only the grid.
 set detail_layers       {M2 M7}
 set detail_iterations   64
-set detail_threads      8
+set detail_threads      12
 
