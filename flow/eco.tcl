@@ -68,11 +68,15 @@ puts "eco: $changed cells new, moved or resized, $unwired nets unwired of [dict 
 global_route -end_incremental -congestion_report_file $reports.congestion
 
 # ---- Detailed route -------------------------------------------------------------
-set_routing_layers -signal [join $detail_layers -] -clock [join $clock_layers -]
-set_thread_count $detail_threads
-detailed_route -output_drc $reports.drc -droute_end_iter $detail_iterations -verbose 1
-set markers [expr {[file exists $reports.drc] ? [llength [regexp -all -inline -line {^violation type} [exec cat $reports.drc]]] : 0}]
-puts "eco: $markers router violations, [check_antennas -report_file $reports.antenna] antenna nets"
+# With nothing changed, every wire is as routed, and the router's quarter
+# of an hour of pin access is spared.
+if {$changed} {
+    set_routing_layers -signal [join $detail_layers -] -clock [join $clock_layers -]
+    set_thread_count $detail_threads
+    detailed_route -output_drc $reports.drc -droute_end_iter $detail_iterations -verbose 1
+    set markers [expr {[file exists $reports.drc] ? [llength [regexp -all -inline -line {^violation type} [exec cat $reports.drc]]] : 0}]
+    puts "eco: $markers router violations, [check_antennas -report_file $reports.antenna] antenna nets"
+}
 
 write_db $out_dir/6_2_eco.odb
 write_def $out_dir/6_2_eco.def
