@@ -6,6 +6,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BACKEND      := flow/corners.tcl flow/backend_config.tcl flow/slack.tcl $(COMMON)
 SIGNOFF_FULL ?= build/signoff/full
+# A run after a change that moves the main figures is made with
+# SIGNOFF_FLAGS=--record, and runs/signoff.csv is committed with it.
+SIGNOFF_FLAGS ?=
 
 .PHONY: cts grt route eco finish clock-report clock-report-bad test-clock-report signoff route-image
 cts:    $(FLOW_DIR)/5_cts.odb
@@ -100,7 +103,7 @@ test-clock-report:
 signoff: $(FLOW_DIR)/7_final.gds
 	@grep -q '^odb *= *"$(FLOW_DIR)/7_final.odb"' signoff/nqe.toml \
 	    || { echo "signoff/nqe.toml does not name $(FLOW_DIR)/7_final.odb"; exit 1; }
-	@status=0; signoff run signoff/nqe.toml -j 8 --out $(SIGNOFF_FULL) || status=1; \
+	@status=0; signoff run signoff/nqe.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) || status=1; \
 	    $(MAKE) --no-print-directory clock-report || status=1; \
 	    $(MAKE) --no-print-directory -k CHECK_ODB=$(FLOW_DIR)/7_final.odb own-checks selftests || status=1; \
 	    exit $$status
