@@ -38,7 +38,7 @@ proc report_arrivals {label} {
             if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
             set time [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
             if {$time eq ""} continue
-            lappend rows [list [sta::time_sta_ui $time] [$iterm getName] [[$iterm getNet] getName]]
+            lappend rows [list $time [$iterm getName] [[$iterm getNet] getName]]
         }
     }
     set rows [lsort -real -index 0 $rows]
