@@ -63,7 +63,19 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buf
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_count_pct
 set_dont_use $hold_delay_cells
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that legalization moves no routed cell to make room.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement -max_displacement {600 200}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 global_connect
 
