@@ -9,6 +9,10 @@ SIGNOFF_FULL ?= build/signoff/full
 # A run after a change that moves the main figures is made with
 # SIGNOFF_FLAGS=--record, and runs/signoff.csv is committed with it.
 SIGNOFF_FLAGS ?=
+# Fill starts from the ECO stage's database. A run short of time may start
+# it from the detailed route's (ROUTED_DB=6_route), and its record says so.
+ROUTED_DB    ?= 6_2_eco
+export ROUTED_DB
 
 .PHONY: cts grt route eco finish clock-report clock-report-bad test-clock-report signoff route-image
 cts:    $(FLOW_DIR)/5_cts.odb
@@ -46,8 +50,8 @@ $(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_2_eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_2_eco.log | grep -E "^(eco|slack):|Error|ERROR"
 
 # ---- Fill and final views ---------------------------------------------------
-$(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_2_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/backend_config.tcl $(OR_COMMON) $(FLOW_DIR)/6_2_eco.odb)
+$(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/$(ROUTED_DB).odb FORCE
+	$(call stamp,flow/finish.tcl flow/backend_config.tcl $(OR_COMMON) $(FLOW_DIR)/$(ROUTED_DB).odb)
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/7_final.stamp
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/7_final.log | grep -E "^finish:|Error|ERROR"
 
@@ -108,6 +112,6 @@ signoff: $(FLOW_DIR)/7_final.gds
 	    $(MAKE) --no-print-directory -k CHECK_ODB=$(FLOW_DIR)/7_final.odb own-checks selftests || status=1; \
 	    exit $$status
 
-route-image: $(FLOW_DIR)/6_2_eco.odb
-	$(PYTHON_EXE) scripts/layout_image.py --def $(FLOW_DIR)/6_2_eco.def --lef $(TECH_LEF) $(LEFS) \
-	    --out $(FLOW_DIR)/6_2_eco.png --width 1400
+route-image: $(FLOW_DIR)/7_final.odb
+	$(PYTHON_EXE) scripts/layout_image.py --def $(FLOW_DIR)/7_final.def --lef $(TECH_LEF) $(LEFS) \
+	    --out $(FLOW_DIR)/7_final.png --width 1400

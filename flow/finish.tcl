@@ -2,7 +2,8 @@
 # finish.tcl : fill, final database, DEF and netlist
 # ============================================================================
 
-set stage_input 6_2_eco.odb
+# The ECO stage's database, unless the run names another (ROUTED_DB).
+set stage_input [expr {[info exists ::env(ROUTED_DB)] ? "$::env(ROUTED_DB).odb" : "6_2_eco.odb"}]
 source flow/open.tcl
 source flow/backend_config.tcl
 
