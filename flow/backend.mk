@@ -13,6 +13,8 @@ SIGNOFF_FLAGS ?=
 # it from the detailed route's (ROUTED_DB=6_route), and its record says so.
 ROUTED_DB    ?= 6_2_eco
 export ROUTED_DB
+DETAIL_ITERATIONS ?= 64
+export DETAIL_ITERATIONS
 
 .PHONY: cts grt route eco finish clock-report clock-report-bad test-clock-report signoff route-image
 cts:    $(FLOW_DIR)/5_cts.odb
@@ -39,7 +41,7 @@ $(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/6_1_grt.stamp
 
 # ---- Detailed route ---------------------------------------------------------
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/6_1_grt.odb FORCE
-	$(call stamp,flow/detail_route.tcl flow/route_config.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/6_1_grt.odb)
+	$(call stamp,flow/detail_route.tcl flow/route_config.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/6_1_grt.odb,DETAIL_ITERATIONS=$(DETAIL_ITERATIONS))
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/6_route.log | grep -E "^(route|slack):|DRT-0199|Error|ERROR"
 
