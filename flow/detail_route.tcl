@@ -8,6 +8,7 @@ set stage_input 6_1_grt.odb
 source flow/corners.tcl
 source flow/backend_config.tcl
 source flow/route_config.tcl
+source flow/detail_config.tcl
 set ::clock_tree_built 1
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
