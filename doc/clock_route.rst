@@ -116,18 +116,20 @@ early enough within reach and was clocked 49 ps after the mean.
 ----------
 
 The skew budget of the datasheet covers every flop and SRAM clock pin at SS.
-The following table compares it with the tree as built.
+The following table compares it with the tree of run R12 at the end of the
+tree stage, on placement parasitics. The clock report gives the figures on
+the routed database.
 
-==================================  ==========  ==========
-Part                                Budget      Built
-==================================  ==========  ==========
-Trunk and taps                      10 ps
-Local trees with gated branches     50 ps
-SRAM offset                         20 ps
-Total skew                          80 ps
-Insertion delay                     280-300 ps
-Insertion delay, limit              350 ps
-==================================  ==========  ==========
+==================================  ==========  ==================================
+Part                                Budget      Built (R12, placement parasitics)
+==================================  ==========  ==================================
+Trunk and taps                      10 ps       not measured apart
+Local trees with gated branches     50 ps       49.6 ps register spread
+SRAM offset                         20 ps       0.9 to 19.2 ps before the mean
+Total skew                          80 ps       49.6 ps over registers and SRAMs
+Insertion delay                     280-300 ps  327.6 ps mean
+Insertion delay, limit              350 ps      354.3 ps latest register
+==================================  ==========  ==================================
 
 3. Repair
 =========
