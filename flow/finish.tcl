@@ -10,6 +10,11 @@ source flow/backend_config.tcl
 # ---- Fill -------------------------------------------------------------------
 # The DRC deck wants every row filled. Plain fillers carry only the rails,
 # so they cannot short to the routed wires.
+# The placer fills a gap only with fillers of the threshold flavour of
+# its neighbours (DPL-0050 with the LVT fillers alone), so all three are
+# offered.
+set fill_cells {}
+foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 filler_placement $fill_cells
 check_placement
 global_connect
