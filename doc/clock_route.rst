@@ -193,7 +193,9 @@ other wire stays as routed.
 5. Finish
 =========
 
-Every empty site is filled with FILLER and FILLERxp5 cells, which carry only
+Every empty site is filled with FILLER and FILLERxp5 cells of all three
+threshold flavours (the placer fills a gap only with its neighbours'
+flavour), which carry only
 the rails. The taps stay in place. The stage writes the final database, the
 DEF and the netlist, and KLayout streams the DEF to GDS with the platform's
 layer map, keeping each cell as an instance of the kit's layout. The SRAMs

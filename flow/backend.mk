@@ -96,7 +96,8 @@ test-clock-report:
 	@mkdir -p $(FLOW_DIR)
 	@if $(MAKE) --no-print-directory clock-report-bad > $(FLOW_DIR)/clock_report_bad.log 2>&1; then \
 	    echo "clock_report passed the bad case"; exit 1; fi
-	@grep -q "^FAIL" $(FLOW_DIR)/clock_report_bad.log || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
+	@grep -q "^FAIL slow: bad_unclocked_register has no clock arrival" $(FLOW_DIR)/clock_report_bad.log \
+	    || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
 	@echo "clock_report rejects the bad case: $$(grep -c '^FAIL' $(FLOW_DIR)/clock_report_bad.log) misses"
 
 # ============================================================================

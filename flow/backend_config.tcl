@@ -26,9 +26,6 @@ set hold_area_pct       10
 set hold_count_pct      30
 set hold_delay_cells    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# ---- Finish -----------------------------------------------------------------
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-
 # ---- Clock report limits ----------------------------------------------------
 set insertion_limit_ps  350
 set skew_limit_ps       80

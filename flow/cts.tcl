@@ -501,7 +501,9 @@ estimate_parasitics -placement
 report_slack "tree"
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
+# No gate cloning: in run R12 repair cloned a clock gate as if it were logic
+# and left the clone's clock pin unconnected.
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
 # The platform bars the HB delay cells, which give hold the most delay for
 # their area.
 unset_dont_use $hold_delay_cells

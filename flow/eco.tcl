@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
+# No gate cloning: in run R12 repair cloned a clock gate as if it were logic
+# and left the clone's clock pin unconnected.
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_count_pct
 set_dont_use $hold_delay_cells

@@ -18,7 +18,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---- Setup repair -----------------------------------------------------------
-repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct -verbose
+# No gate cloning: in run R12 repair cloned a clock gate as if it were logic
+# and left the clone's clock pin unconnected.
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

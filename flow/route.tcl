@@ -51,7 +51,9 @@ detailed_placement -max_displacement {600 200}
 global_route -end_incremental -congestion_report_file $reports.congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
+# No gate cloning: in run R12 repair cloned a clock gate as if it were logic
+# and left the clone's clock pin unconnected.
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
 # The platform bars the HB delay cells, which give hold the most delay for
 # their area. Hold repair here takes about a quarter of an hour.
 unset_dont_use $hold_delay_cells

@@ -4,13 +4,15 @@
 # ============================================================================
 
 import argparse
+import math
 import statistics
 import sys
 from pathlib import Path
 
 
 def read_arrivals(path):
-    rows = []
+    """Rows with finite arrivals, and the pins that have none (no clock)."""
+    rows, unclocked = [], []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -18,8 +20,12 @@ def read_arrivals(path):
         if len(fields) != 4 or fields[0] not in ("sram", "port", "flop"):
             raise ValueError(f"{path}:{number}: unreadable line: {line!r}")
         kind, name, early, late = fields
-        rows.append((kind, name, float(early), float(late)))
-    return rows
+        early, late = float(early), float(late)
+        if not (math.isfinite(early) and math.isfinite(late)):
+            unclocked.append(name)
+            continue
+        rows.append((kind, name, early, late))
+    return rows, unclocked
 
 
 def judge(corner, rows, insertion_limit, skew_limit, srams):
@@ -69,7 +75,9 @@ def main():
     report, misses, summaries = [], [], []
     for corner, table in args.corner:
         try:
-            lines, found, summary = judge(corner, read_arrivals(table), args.insertion, args.skew, args.srams)
+            rows, unclocked = read_arrivals(table)
+            misses += [f"{corner}: {name.replace(chr(92), '')} has no clock arrival" for name in unclocked]
+            lines, found, summary = judge(corner, rows, args.insertion, args.skew, args.srams)
         except (OSError, ValueError) as error:
             misses.append(f"{corner}: {error}")
             continue
