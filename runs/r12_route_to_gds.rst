@@ -153,8 +153,15 @@ Passed: lock, size, bench, placement, design, grid, coverage, parasitics,
 corners, macros, exceptions, sdc, mutants and goals. The figures were
 written to runs/signoff.csv. Every failed item was then entered in
 signoff/pending with its figure and cause; the run itself had no pending
-list, hence FAIL rather than OPEN, and no whole run has been made with the
-list in place.
+list, hence FAIL rather than OPEN. A second whole run on the same database,
+with the list in place (``signoff run signoff/nqe.toml -j 8 --out
+build/signoff/full2``, 42 minutes beside a CI run), ended::
+
+   SIGNOFF OPEN nqe (not signed off): 15 passed; open: gatesim, equiv, rtl, structure, crossings,
+   routing, power, ir, drc, lvs, slack, clocks, electrical, constrained; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+The fifteenth pass is record, against the figures of the first run.
 
 The tool's lines that name the causes::
 

@@ -16,8 +16,9 @@ FAIL, 14 checks passed and 14 failed). Detailed routing was capped at three
 passes and left 37,693 router markers, most of them M3 shorts against the
 grid's via stacks; a clock gate cloned by timing repair lost its clock pin;
 setup is missed by 58.6 ps and hold by 62.9 ps. Every failed item of that
-run now stands in signoff/pending, written after the run from its report;
-no whole run has yet been made with the list in place. The RTL is frozen.
+run now stands in signoff/pending, and a second whole run on the same
+database with the list in place ended SIGNOFF OPEN (15 passed, 14 open).
+The RTL is frozen.
 
 ## Targets and results
 
@@ -136,6 +137,13 @@ Open (each sign-off miss is a row of signoff/pending):
   (SLVT 11.5%, hold buffers 8.15%) and outline pass. These misses are rows
   of signoff/pending under keys without a colon.
 - The hand-off views have been built on the placed database only.
+- Three mutants survive the bench (sign-off mutants, 27 of 30 caught): a
+  clock inverted at one CSN clock gate, one FC transmit data bit stuck at
+  1 in the port register, and one queue-number bit stuck at 1 in the
+  arbiter's wake match. None has a better test yet.
+- `make signoff` with its defaults (ECO stage, up to 64 router passes) has
+  not been run from a clean checkout; at the router's present convergence
+  it would not end in one session.
 - Insertion delay on placement parasitics reached 354.3 ps at the latest
   register, 4.3 ps over the limit.
 
