@@ -190,15 +190,23 @@ router has a thread count of its own (12, the stage runs alone), pinned so that 
 markers, the antenna nets and the timing on extracted parasitics at both
 corners are printed at the end of the stage.
 
-The last setup and hold misses are repaired on the routed database by a
-scripted ECO stage. It extracts parasitics from the wires, repairs setup
-and then hold with the settings above, legalizes, takes the wires off every
-net on a pin of a new, moved or resized cell, routes those nets again
-globally and in detail, and extracts and reports the timing again. Every
-other wire stays as routed. Setup repair here resizes and swaps cells but
-inserts and removes no buffers, because the resizer's buffering on a routed
-database builds its trees from global routes that the stored guides restore
-only in part, and it then stops (RSZ-0074) or crashes.
+The last setup, hold and slew misses are repaired on the routed database by
+a scripted ECO stage that swaps threshold flavours only. The three flavours
+of a cell share its outline and pin shapes, so every routed wire stays and
+no router runs again. An ECO that also resized and inserted cells was tried
+on run R14's database, and its detailed route passed 47 GB in the first
+pass and was stopped by the kernel.
+
+The stage runs in two sessions. The first extracts parasitics from the
+wires and plans the swaps. The driver of every pin over the slew limit, and
+the driver ahead of it, take the fastest flavour. Setup repair then swaps
+flavours alone, 10 ps past the bar, because the parasitics of a changed net
+give way to estimates. A hold miss takes slower flavours on its path, one
+step at a time, and a step stays only if the path gains and setup stays
+met. The resizer's swaps make the global router drop the wires of every net
+it marks, so the second session reads the routed database afresh, makes
+the listed swaps, checks that each keeps the outline and pin shapes and
+that no net lost a wire, and extracts and reports the timing again.
 
 5. Finish
 =========
@@ -249,7 +257,7 @@ Target        Database              Work
 cts           5_cts.odb             trunk, trees, padding, SRAM clocks, repair
 grt           6_1_grt.odb           global route and repair on its parasitics
 route         6_route.odb           antennas and detailed route
-eco           6_2_eco.odb           repair on extracted parasitics, rerouting
+eco           6_2_eco.odb           flavour swaps for setup, hold and slew
 finish        7_final.odb, .gds     fill, DEF, netlist, GDS
 clock-report  7_final_clock.rpt     insertion and skew per SRAM and port group
 signoff       build/signoff/full    the whole chain and a whole sign-off run

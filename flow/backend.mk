@@ -9,11 +9,9 @@ SIGNOFF_FULL ?= build/signoff/full
 # A run after a change that moves the main figures is made with
 # SIGNOFF_FLAGS=--record, and runs/signoff.csv is committed with it.
 SIGNOFF_FLAGS ?=
-# Fill starts from the detailed route's database. The ECO stage (make eco,
-# ROUTED_DB=6_2_eco) is left out of the chain until its detailed route runs:
-# in run R13 the router stopped with a segmentation fault on the guides that
-# incremental global routing left.
-ROUTED_DB    ?= 6_route
+# Fill starts from the ECO stage's database. ROUTED_DB=6_route leaves the
+# ECO out, to compare.
+ROUTED_DB    ?= 6_2_eco
 export ROUTED_DB
 DETAIL_ITERATIONS ?= 64
 export DETAIL_ITERATIONS
@@ -49,9 +47,10 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 
 # ---- Timing repair on the routed database -----------------------------------
 $(FLOW_DIR)/6_2_eco.stamp: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/route_config.tcl flow/detail_config.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/6_route.odb)
+	$(call stamp,flow/eco.tcl flow/eco_apply.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/6_route.odb)
 $(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_2_eco.stamp
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_2_eco.log | grep -E "^(eco|slack|clock):|Error|ERROR"
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_2_eco.log | grep -E "^(eco|slack):|Error|ERROR"
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(FLOW_DIR)/6_2_eco_apply.log | grep -E "^(eco|slack):|Error|ERROR"
 
 # ---- Fill and final views ---------------------------------------------------
 $(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/$(ROUTED_DB).odb FORCE

@@ -1,16 +1,21 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database, and rerouting of its nets
+# eco.tcl : threshold flavour swaps planned on the routed database
 # ============================================================================
 
-# The last setup and hold misses are repaired on the routed database with
-# parasitics extracted from its wires. Repair and legalization move or
-# resize a few cells; the nets on their pins lose their wires, are routed
-# again globally and then in detail, and every other wire stays.
+# The last setup, hold and slew misses are repaired on parasitics extracted
+# from the routed wires, by threshold flavour swaps alone. The three
+# flavours of a cell share its outline and pin shapes, so every routed wire
+# stands and no router runs again. On run R14's database, an ECO that also
+# resized and added cells needed a detailed route whose first pass passed
+# 47 GB, and the kernel stopped it.
+#
+# The resizer's swaps reach the global router, which drops the wires of
+# every net that it marks dirty. This session therefore only plans: it
+# writes the swaps, and eco_apply.tcl makes them on a fresh copy of the
+# routed database.
 set stage_input 6_route.odb
 source flow/corners.tcl
 source flow/backend_config.tcl
-source flow/route_config.tcl
-source flow/detail_config.tcl
 set ::clock_tree_built 1
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
@@ -21,104 +26,143 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 source flow/slack.tcl
 set reports $out_dir/6_2_eco
-
-# Placement estimates come first, so that repair has a source for the nets
-# that it makes, and the extracted parasitics then replace them.
 set block [ord::get_db_block]
-estimate_parasitics -placement
+
 extract_corners $reports.before.spef {slow fast}
 report_slack "routed, before ECO"
 
-report_arrivals "routed"
+# The flavours from slowest to fastest. A step of 1 gives the next faster
+# flavour of the same cell, -1 the next slower, and NULL past either end.
+proc flavour_master {master step} {
+    set flavours {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} { return NULL }
+    set index [expr {[lsearch $flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $flavours]} { return NULL }
+    return [[ord::get_db] findMaster $stem[lindex $flavours $index]]
+}
 
-# ---- Repair -------------------------------------------------------------------
-# Each cell's place and master before repair, to find what repair changed.
+# Each cell's master before any swap, to list what the ECO changed.
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The incremental router takes its state from the stored guides. Setup
-# repair only resizes and swaps here: on a routed database its buffering and
-# buffer removal build trees from global routes that the guides do not
-# fully restore, and stop with RSZ-0074 or crash.
-# No gate cloning: in run R12 repair cloned a clock gate as if it were logic
-# and left the clone's clock pin unconnected.
+# ============================================================================
+# Slew
+# ============================================================================
+
+# Scan enable buffers of about a hundred flops each were left over the slew
+# limit by repair at global route (0.445 ns against 0.32 at SS in run R14).
+# The driver of a pin over the limit gets the fastest flavour, and so do the
+# two drivers ahead of it, whose slow edges the buffers pass on.
+proc slew_drivers {file} {
+    report_check_types -max_slew -violators -scene slow > $file
+    set drivers [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
+        # The database keeps bus brackets escaped in its names.
+        set iterm [[ord::get_db_block] findITerm [string map [list \[ \\\[ \] \\\]] $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+    close $channel
+    return $drivers
+}
+
+set quickened 0
+foreach depth {0 1 2} {
+    dict for {name inst} [slew_drivers $reports.slew_$depth] {
+        for {set step 0} {$step < $depth && $inst ne "NULL"} {incr step} {
+            set upstream NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+                    set upstream [[[$iterm getNet] getFirstOutput] getInst]
+                }
+            }
+            set inst $upstream
+        }
+        if {$inst eq "NULL"} continue
+        while {[set master [flavour_master [$inst getMaster] 1]] ne "NULL"} {
+            $inst swapMaster $master
+            incr quickened
+        }
+    }
+}
+puts "eco: $quickened flavour steps for slew, [sta::max_slew_violation_count] pins over the slew limit"
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# The resizer needs the incremental router's state to swap at all
+# (GlobalRouter::addDirtyNet crashes without it).
+# Rerouting is not needed, but the extracted parasitics of a changed net
+# give way to estimates, so setup repair aims past the bar.
+set eco_setup_margin_ps 10
 global_route -start_incremental
-repair_timing -setup -skip_gate_cloning -skip_buffering -skip_buffer_removal -setup_margin $setup_margin_ps \
-    -max_buffer_percent $max_buffer_pct
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_count_pct
-set_dont_use $hold_delay_cells
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -setup_margin $eco_setup_margin_ps
 
-# Unchanged cells are locked while the new and resized ones are legalized,
-# so that legalization moves no routed cell to make room.
-set locked {}
+# ============================================================================
+# Hold
+# ============================================================================
+
+# Hold repair inserts buffers, so a hold miss is mended instead by slower
+# flavours on its path. A step stays only if the path gains and the cell
+# keeps its setup slack.
+set eco_hold_margin_ps 2
+set slowed 0
+for {set round 0} {$round < 6} {incr round} {
+    # A swap invalidates the path ends, so each path is read into names first.
+    set misses {}
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $eco_hold_margin_ps] {
+        set cells {}
+        foreach point [lrange [get_property $end points] 0 end-1] {
+            set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+            if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst getName] ni $cells} {
+                lappend cells [$inst getName]
+            }
+        }
+        lappend misses [list [[sta::sta_to_db_pin [get_property $end endpoint]] getName] $cells]
+    }
+    if {[llength $misses] == 0} break
+    set progress 0
+    foreach miss $misses {
+        lassign $miss endpoint cells
+        foreach name $cells {
+            set inst [$block findInst $name]
+            set master [flavour_master [$inst getMaster] -1]
+            if {$master eq "NULL"} continue
+            set old [$inst getMaster]
+            set hold [get_property [sta::find_pin $endpoint] slack_min]
+            $inst swapMaster $master
+            set worst_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+            if {[get_property [sta::find_pin $endpoint] slack_min] > $hold && $worst_setup >= 0} {
+                incr slowed
+                incr progress
+                break
+            }
+            $inst swapMaster $old
+        }
+    }
+    if {!$progress} break
+}
+puts "eco: $slowed flavour steps for hold"
+report_slack "planned, on estimates"
+
+# ---- Swap list ----------------------------------------------------------------
+set channel [open $reports.swaps w]
+set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {![dict exists $before $name]} { error "eco: $name was added, which a flavour ECO must not do" }
+    set master [[$inst getMaster] getName]
+    if {$master eq [dict get $before $name]} continue
+    puts $channel "$name $master"
+    incr count
 }
-detailed_placement -max_displacement {600 200}
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-global_connect
-
-# Every net on a pin of a new, moved or resized cell loses its wires, so
-# that both routers take it up again.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-set unwired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
-puts "eco: $changed cells new, moved or resized, $unwired nets unwired of [dict size $touched] touched"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports.congestion
-
-# The guides that the incremental router restored and wrote back miss pins
-# on thousands of untouched nets, and the detailed router stopped on them
-# with a segmentation fault (R13). Global routing of the whole block, with
-# every wire kept, gives each net a guide that covers its pins.
-global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports.congestion
-
-# ---- Detailed route -------------------------------------------------------------
-# With nothing changed, every wire is as routed, and the router's quarter
-# of an hour of pin access is spared.
-if {$changed} {
-    set_routing_layers -signal [join $detail_layers -] -clock [join $clock_layers -]
-    set_thread_count $detail_threads
-    detailed_route -output_drc $reports.drc -droute_end_iter $detail_iterations -verbose 1
-    set markers [expr {[file exists $reports.drc] ? [llength [regexp -all -inline -line {^violation type} [exec cat $reports.drc]]] : 0}]
-    puts "eco: $markers router violations, [check_antennas -report_file $reports.antenna] antenna nets"
-}
-
-write_db $out_dir/6_2_eco.odb
-write_def $out_dir/6_2_eco.def
-
-# ---- Timing on extracted parasitics -----------------------------------------
-# The process corner and the cut resistances are set by the first
-# extraction, so the second extracts and reads back alone.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports.spef
-foreach corner {slow fast} { read_spef -corner $corner $reports.spef }
-report_slack "routed, after ECO"
-report_hold_buffers $hold_area_pct
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -unique_paths_to_endpoint \
-    -scenes slow -fields {fanout cap slew} -digits 1 > $reports.paths
+close $channel
+puts "eco: $count cells change flavour, listed in $reports.swaps"
