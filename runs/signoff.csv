@@ -8,10 +8,10 @@ nqe,core_area_um2,47686.2
 nqe,die_area_um2,49792.2
 nqe,excepted_endpoints,0
 nqe,exceptions,2
-nqe,hold_slack_ns,-0.007723
+nqe,hold_slack_ns,0.000418
 nqe,period_ns,1.176
-nqe,power_mw,76.1882
-nqe,setup_slack_ns,-0.079013
+nqe,power_mw,76.1896
+nqe,setup_slack_ns,0.010083
 nqe,synth_cells,65711
 nqe,timed_endpoints,86555
 nqe,wire_length_um,1.01153e+06

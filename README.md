@@ -10,27 +10,28 @@ long south edge.
 
 ![Final nqe with fill, cell outlines](runs/nqe_final.png)
 
-The block is **not signed off**. Run R14 rebuilt every result from
-committed files in an empty build folder (`make place`, `make route`, `make
-signoff SIGNOFF_FLAGS=--record`), after the power grid got M8 straps in every
-row and a bump array centred on the core, the stacked SRAMs a 0.96 um gap,
-and the tree stage a repair for a clock gate clone that the tree builder
-left without a clock. The detailed router ended with no marker after eight
-passes. The whole sign-off run in both modes at both corners ended
-SIGNOFF FAIL with 22 checks passed; routing, ir and drc failed only on pending rows of R13 that no longer apply (their own items pass: no routing marker, drop 2.07% on VDD and 2.62% on VSS, no V6 spacing marker), and with those rows removed the verdict would be SIGNOFF OPEN (not re-run). The misses are setup (-79.0 ps at SS, 35 endpoints), hold (-7.7 ps at FF, 12 endpoints), slew (55 to 113 pins, scan enable loads) and clock slew at TT (312 pins); each is a row of signoff/pending. The
-RTL is frozen.
+The block is **not signed off**. Run R15 added the ECO stage to run R14's
+routed database: 126 threshold flavour swaps, with every routed wire kept.
+The whole sign-off run in both modes at both corners on its GDS ended
+SIGNOFF OPEN with 26 checks passed. Setup (+10.1 ps at SS) and hold (+0.4
+ps at FF) are met in both modes. The two open checks are slew (67 pins at
+SS, on one scan enable buffer) and clock slew at TT (312 pins), and the
+clock report has two misses (the SQ pointer SRAM's skew, the port
+registers' insertion); each is a row of signoff/pending. The RTL is frozen.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/nqe.toml --only
 lock,design,bench,coverage,mutants` in the CI run at commit 3306b94 (the RTL
-has not changed since a61811c); the R14 sign-off run repeated bench,
-coverage and mutants with the same result. Layout figures are from run R14
-in runs/runs.csv, made with the flow files of commit 79c2818: clock tree
-and repair on placement parasitics, global route on its own parasitics, the
-rest on parasitics extracted from the routed database, all with 35 ps
-uncertainty, 5% derates and 10% on the SRAMs. Figures that rest on the
-SRAMs' typical-only timing views are estimates.
+has not changed since a61811c); the R15 sign-off run repeated bench,
+coverage and mutants with the same result. Layout figures are from runs
+R14 (every stage to detailed routing, flow files of commit 79c2818) and R15
+(the ECO stage of commit 146e4f3 on R14's routed database, then fill, GDS
+and sign-off), in runs/runs.csv: clock tree and repair on placement
+parasitics, global route on its own parasitics, the rest on parasitics
+extracted from the routed database, all with 35 ps uncertainty, 5% derates
+and 10% on the SRAMs. Figures that rest on the SRAMs' typical-only timing
+views are estimates.
 
 The following table gives each target with its measured figure.
 
@@ -52,17 +53,21 @@ The following table gives each target with its measured figure.
 | Global route overflow                      | 0              | 0                   | R14 global route     |
 | Setup at SS, global route, repaired        | met            | -3.9 ps             | R14 global route     |
 | Hold at FF, global route, repaired         | met            | +0.6 ps             | R14 global route     |
-| Hold buffer area                           | under 10%      | 8.91%               | R14 cell mix         |
+| Hold buffer area                           | under 10%      | 8.91%               | R15 cell mix         |
 | Router markers after detailed routing      | 0              | 0 (8 passes)        | R14 detailed route   |
-| Register clock spread, routed              | 80 ps          | 63.6 ps SS, 65.7 ps FF | R14 clock report  |
-| Clock insertion, routed                    | at most 350 ps | 368.6 ps at SS (port registers) | R14 clock report |
-| SLVT share of cells                        | at most 35%    | 11.5%               | R14 cell mix         |
-| Utilization, final                         |                | 58.7%               | R14 outline          |
-| Setup at SS, routed                        | met            | -79.0 ps, 35 endpoints | R14 sign-off      |
-| Hold at FF, routed                         | met            | -7.7 ps, 12 endpoints | R14 sign-off       |
-| Static IR drop, VDD and VSS                | at most 3%     | 2.07%, 2.62%                | R14 sign-off ir      |
-| Power at TT, workload activity             |                | 76.2 mW             | R14 sign-off power   |
-| Cell area, routed                          |                | 14,763 um2              | R14 sign-off         |
+| Register clock spread, routed              | 80 ps          | 63.6 ps SS, 65.7 ps FF | R15 clock report  |
+| Clock insertion, routed                    | at most 350 ps | 368.6 ps at SS (port registers) | R15 clock report |
+| SLVT share of cells                        | at most 35%    | 11.6%               | R15 cell mix         |
+| Utilization, final                         |                | 58.7%               | R15 outline          |
+| Setup at SS, routed, before ECO            | met            | -79.0 ps, 35 endpoints | R14 sign-off      |
+| Setup at SS, routed                        | met            | +10.1 ps            | R15 sign-off         |
+| Hold at FF, routed, before ECO             | met            | -7.7 ps, 12 endpoints | R14 sign-off       |
+| Hold at FF, routed                         | met            | +0.4 ps             | R15 sign-off         |
+| Pins over the slew limit, routed           | 0              | 52 to 67 (0.421 ns worst) | R15 sign-off   |
+| Clock pins over 60 ps slew at TT           | 0              | 312 (126.5 ps worst) | R15 sign-off        |
+| Static IR drop, VDD and VSS                | at most 3%     | 2.07%, 2.62%        | R15 sign-off ir      |
+| Power at TT, workload activity             |                | 76.2 mW             | R15 sign-off power   |
+| Cell area, routed                          |                | 14,763 um2          | R15 sign-off         |
 
 The planned 48,000 cells were corrected to the first synthesis in the
 specification (section 11). The largest item is the per-queue command
@@ -98,14 +103,22 @@ Closed:
   R13 are gone, and sign-off's grid check passes.
 - Detailed routing ends with no marker (R14, eight passes); the stacked
   SRAMs' 0.96 um gap removed R13's five M4 markers.
-- A whole sign-off run in both modes at both corners on the routed database
-  and its GDS (R14, `make signoff` in an empty build folder, every stage
-  from committed files), with each miss listed in signoff/pending. Structure,
-  crossings, equiv, gatesim, power, lvs, grid, placement, rtl and mutants
-  pass.
-- Own checks on the final database (R14) pass: four-state reset
+- A whole sign-off run in both modes at both corners on the final database
+  and its GDS (R15: R14's stages, rebuilt from committed files in an empty
+  build folder, then the ECO, fill and `make signoff`), ending SIGNOFF OPEN
+  with each miss listed in signoff/pending. Slack (setup and hold at every
+  corner in both modes), structure, crossings, equiv, gatesim, power, ir,
+  routing, drc, lvs, grid, placement, rtl and mutants pass.
+- ECO stage (R15): threshold flavour swaps planned on extracted
+  parasitics and made on a fresh copy of the routed database, with every
+  wire kept and checked (setup -79.0 to +10.1 ps at SS, hold -7.7 to +0.4
+  ps at FF, 126 cells).
+- Hand-off views on the final database (R15, `make views`): LEF abstract,
+  netlist, SDCs, Liberty and SPEF at SS and FF in a session each, GDS; the
+  views check passes.
+- Own checks on the final database (R15) pass: four-state reset
   simulation, scan shift simulation (16 of 16 chains shift), cell mix
-  (SLVT 11.5%, hold buffers 8.91%), outline (58.7% final utilization) and
+  (SLVT 11.6%, hold buffers 8.91%), outline (58.7% final utilization) and
   the supply feed points (27 and 30 points agree). Each own check has a bad
   case that it rejects, and each rejected it in this run.
 - Continuous integration (`make ci`): reference model tests, bench with
@@ -116,36 +129,29 @@ Closed:
 
 Open (each sign-off miss is a row of signoff/pending):
 
-- Setup -79.0 ps at SS (35 endpoints) and hold -7.7 ps at FF (12
-  endpoints, scan inputs) on the routed database. The worst setup path is
-  a 1.16 ns arbiter search path with 50 ps of clock skew against it: its
-  launch register sits behind seven padding buffers of one free root. Setup
-  was -3.9 ps and hold +0.6 ps on global route parasitics; the routed clock
-  pins reach 379.9 ps against 368.1 ps there.
-- Slew: 55 to 113 pins over the limit, the worst the SE pins of CSN file
-  flops at 0.445 ns at SS; the 20% slew margin of repair at global route
-  did not reach them, and the net was not traced.
-- Clock slew at TT: 312 of 20,137 clock pins over 60 ps, worst 126.5 ps in
-  the fetcher's gated tag counters.
+- Slew: 52 to 67 pins over the limit, worst 0.421 ns at SS against 0.32,
+  all SE pins of CSN file flops on one scan enable buffer with 99 loads
+  whose input edge is itself slow. The ECO's fastest flavours took the
+  worst from 0.445 ns; a larger buffer or a split net needs rerouting.
+- Clock slew at TT: 312 of 20,137 clock pins over 60 ps, worst 126.5 ps.
+  The tag counter registers of a fetcher tag are placed up to 100 um from
+  the rest of their clock gate's registers, and one level-1 tree buffer
+  drives both groups through a long wire.
 - Clock report: two misses, the SQ pointer SRAM 88.4 ps from the latest
   register at SS (limit 80) and the port registers at 368.6 ps of
   insertion (limit 350). The register spread is within 80 ps (63.6 ps at
   SS, 65.7 ps at FF).
-- The sign-off verdict with the present pending list has not been run: the
-  R14 run read a list that still held R13's rows for ir, drc and routing,
-  under which nothing fails now.
-- ECO stage: not run in R14. Its repair works on a routed database with
-  buffering left out of setup repair (R13: 333 hold buffers, 94 cells
-  resized), and it now routes the whole block globally before its detailed
-  route, which has been tried only up to the router's first pass. Fill
-  starts from the detailed route's database by default.
+- An ECO that adds, removes or resizes cells needs a detailed route on the
+  routed database, and one tried on R14's database passed 47 GB in the
+  router's first pass and was stopped by the kernel (R15). The three misses
+  above need such an ECO, or a new clock tree and route.
 - Clock trunk: on global routes the trunk's wires detour around the
   crowded west half (R13: one 86 um branch took 213 um of guides), while the
   plan puts the trunk on M6 and M7; it is not routed ahead of global
   routing.
-- The hand-off views have been built on the placed database only; the
-  views stage now runs on a database with fill (tried on the grid stage's
-  database), but not on R14's final one.
+- The fast timing model's own session reads hold -9.9 ps on the final
+  database, where sign-off reads +0.4 ps at FF. Its SDC leaves the clock
+  port undriven; the path was not read.
 - Two mutants survive the bench (sign-off mutants, 28 of 30 caught). A
   clock inverted at one CSN clock gate changes no port, since that word is
   never read and written in one cycle in functional operation. One FC
@@ -186,11 +192,13 @@ model` installs the Debian package `rumur`.
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Run R14 started from an empty build folder
-and was made with `make place`, `make route` and then `make signoff
-SIGNOFF_FLAGS=--record`, which ran fill and GDS, the whole sign-off and the
-own checks, and recorded the figures in runs/signoff.csv. `signoff run --record` generates
-that file, and the sign-off check `record` compares against it. Every stage
-ran at 4 threads, the detailed router at its own 12.
+and was made with `make place` and `make route`. Run R15 then ran `make
+signoff SIGNOFF_FLAGS=--record` in the same folder, which found every stage
+up to detailed routing up to date and ran the ECO, fill and GDS, the whole
+sign-off and the own checks, and recorded the figures in runs/signoff.csv.
+`signoff run --record` generates that file, and the sign-off check `record`
+compares against it. Every stage ran at 4 threads, the detailed router at
+its own 12.
 
 ## Test command
 
