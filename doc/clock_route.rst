@@ -199,7 +199,10 @@ pass and was stopped by the kernel.
 
 The stage runs in two sessions. The first extracts parasitics from the
 wires and plans the swaps. The driver of every pin over the slew limit, and
-the driver ahead of it, take the fastest flavour. Setup repair then swaps
+the two drivers ahead of it, take the fastest flavour. An SRAM clocked more
+than 20 ps ahead of the register mean at SS has the buffers that feed it
+alone stepped to slower flavours, the one at the pin first, until its lead
+is within 20 ps or every such buffer is in RVT. Setup repair then swaps
 flavours alone, 10 ps past the bar, because the parasitics of a changed net
 give way to estimates. A hold miss takes slower flavours on its path, one
 step at a time, and a step stays only if the path gains and setup stays

@@ -93,6 +93,53 @@ foreach depth {0 1 2} {
 puts "eco: $quickened flavour steps for slew, [sta::max_slew_violation_count] pins over the slew limit"
 
 # ============================================================================
+# SRAM clocks
+# ============================================================================
+
+# The tree clocks each SRAM 10 to 20 ps ahead of the register mean on
+# placement estimates, and the routed tree left some far earlier (the SQ
+# pointer SRAM 50 ps in run R14). The buffers that feed only that SRAM take
+# slower flavours, the one at the pin first, while its lead is over 20 ps.
+# Late arrivals at SS are compared, as the tree stage does.
+lassign $sram_lead_ps lead_least lead_most
+set total 0.0
+set registers 0
+set sram_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend sram_pins [[sta::sta_to_db_pin $pin] getName]
+        continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr registers
+}
+set register_mean [expr {$total / $registers}]
+
+set delayed 0
+foreach name $sram_pins {
+    set feeders {}
+    set iterm [$block findITerm $name]
+    while {[set net [$iterm getNet]] ne "NULL" && [llength [$net getITerms]] == 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lappend feeders [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} break
+    }
+    foreach buffer $feeders {
+        while {$register_mean - [get_property [sta::find_pin $name] arrival_max_rise] > $lead_most} {
+            set master [flavour_master [$buffer getMaster] -1]
+            if {$master eq "NULL"} break
+            $buffer swapMaster $master
+            incr delayed
+        }
+    }
+    set lead [expr {$register_mean - [get_property [sta::find_pin $name] arrival_max_rise]}]
+    if {$lead > $lead_most} { puts [format "eco: %s still %.1f ps ahead of the register mean" $name $lead] }
+}
+puts [format "eco: %d flavour steps on SRAM clock buffers, register mean %.1f ps at SS" $delayed $register_mean]
+
+# ============================================================================
 # Setup
 # ============================================================================
 
