@@ -16,3 +16,5 @@ R12,nqe,signoff,-58.6,-11750.9,-62.9,0,37693,14604,65711,ed20ec3,r12_route_to_gd
 R13,nqe,signoff,-60.4,-2234.9,-7.5,0,5,14400,65711,c271fef,r13_grid_stacks.rst
 R14,nqe,signoff,-79.0,-746.4,-7.7,0,0,14763,65711,79c2818,r14_row_straps.rst
 R15,nqe,signoff,10.1,0.0,0.4,0,0,14763,65711,146e4f3,r15_flavour_eco.rst
+R16,nqe,signoff,10.1,0.0,0.4,0,0,14763,65711,afaab25,r16_sram_clock_flavours.rst
+R17,nqe,signoff,-79.0,-746.4,-7.7,0,0,14763,65711,e880808,r17_fresh_clone.rst

@@ -10,7 +10,7 @@ nqe,excepted_endpoints,0
 nqe,exceptions,2
 nqe,hold_slack_ns,0.000418
 nqe,period_ns,1.176
-nqe,power_mw,76.1896
+nqe,power_mw,76.1698
 nqe,setup_slack_ns,0.010083
 nqe,synth_cells,65711
 nqe,timed_endpoints,86555

@@ -10,23 +10,26 @@ long south edge.
 
 ![Final nqe with fill, cell outlines](runs/nqe_final.png)
 
-The block is **not signed off**. Run R15 added the ECO stage to run R14's
-routed database: 126 threshold flavour swaps, with every routed wire kept.
-The whole sign-off run in both modes at both corners on its GDS ended
-SIGNOFF OPEN with 26 checks passed. Setup (+10.1 ps at SS) and hold (+0.4
-ps at FF) are met in both modes. The two open checks are slew (67 pins at
-SS, on one scan enable buffer) and clock slew at TT (312 pins), and the
-clock report has two misses (the SQ pointer SRAM's skew, the port
-registers' insertion); each is a row of signoff/pending. The RTL is frozen.
+The block is **not signed off**. The ECO stage swaps threshold flavours on
+the routed database and keeps every wire. Run R16 ran it on run R14's
+routed database: 124 swaps met setup (+10.1 ps at SS) and hold (+0.4 ps at
+FF) in both modes, and moved the SQ pointer SRAM's clock within the skew
+limit. The whole sign-off run on its GDS ended SIGNOFF OPEN with 26 checks
+passed. The two open checks are slew (67 pins at SS, on one scan enable
+buffer) and clock slew at TT (312 pins), and the clock report has one miss
+(port register insertion, 368.6 ps against 350); each is a row of
+signoff/pending. Run R17 ran `make signoff` in a fresh clone of the flow
+before the ECO (commit e880808) and reproduced R14's figures to the end,
+with a whole sign-off verdict (SIGNOFF OPEN). The RTL is frozen.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/nqe.toml --only
 lock,design,bench,coverage,mutants` in the CI run at commit 3306b94 (the RTL
-has not changed since a61811c); the R15 sign-off run repeated bench,
+has not changed since a61811c); the R16 sign-off run repeated bench,
 coverage and mutants with the same result. Layout figures are from runs
-R14 (every stage to detailed routing, flow files of commit 79c2818) and R15
-(the ECO stage of commit 146e4f3 on R14's routed database, then fill, GDS
+R14 (every stage to detailed routing, flow files of commit 79c2818) and R16
+(the ECO stage of commit afaab25 on R14's routed database, then fill, GDS
 and sign-off), in runs/runs.csv: clock tree and repair on placement
 parasitics, global route on its own parasitics, the rest on parasitics
 extracted from the routed database, all with 35 ps uncertainty, 5% derates
@@ -53,21 +56,22 @@ The following table gives each target with its measured figure.
 | Global route overflow                      | 0              | 0                   | R14 global route     |
 | Setup at SS, global route, repaired        | met            | -3.9 ps             | R14 global route     |
 | Hold at FF, global route, repaired         | met            | +0.6 ps             | R14 global route     |
-| Hold buffer area                           | under 10%      | 8.91%               | R15 cell mix         |
+| Hold buffer area                           | under 10%      | 8.91%               | R16 cell mix         |
 | Router markers after detailed routing      | 0              | 0 (8 passes)        | R14 detailed route   |
-| Register clock spread, routed              | 80 ps          | 63.6 ps SS, 65.7 ps FF | R15 clock report  |
-| Clock insertion, routed                    | at most 350 ps | 368.6 ps at SS (port registers) | R15 clock report |
-| SLVT share of cells                        | at most 35%    | 11.6%               | R15 cell mix         |
-| Utilization, final                         |                | 58.7%               | R15 outline          |
+| Register clock spread, routed              | 80 ps          | 63.6 ps SS, 65.7 ps FF | R16 clock report  |
+| Clock insertion, routed                    | at most 350 ps | 368.6 ps at SS (port registers) | R16 clock report |
+| SRAM skew to the registers, routed         | at most 80 ps  | 41.9 to 67.9 ps at SS | R16 clock report   |
+| SLVT share of cells                        | at most 35%    | 11.6%               | R16 cell mix         |
+| Utilization, final                         |                | 58.7%               | R16 outline          |
 | Setup at SS, routed, before ECO            | met            | -79.0 ps, 35 endpoints | R14 sign-off      |
-| Setup at SS, routed                        | met            | +10.1 ps            | R15 sign-off         |
+| Setup at SS, routed                        | met            | +10.1 ps            | R16 sign-off         |
 | Hold at FF, routed, before ECO             | met            | -7.7 ps, 12 endpoints | R14 sign-off       |
-| Hold at FF, routed                         | met            | +0.4 ps             | R15 sign-off         |
-| Pins over the slew limit, routed           | 0              | 52 to 67 (0.421 ns worst) | R15 sign-off   |
-| Clock pins over 60 ps slew at TT           | 0              | 312 (126.5 ps worst) | R15 sign-off        |
-| Static IR drop, VDD and VSS                | at most 3%     | 2.07%, 2.62%        | R15 sign-off ir      |
-| Power at TT, workload activity             |                | 76.2 mW             | R15 sign-off power   |
-| Cell area, routed                          |                | 14,763 um2          | R15 sign-off         |
+| Hold at FF, routed                         | met            | +0.4 ps             | R16 sign-off         |
+| Pins over the slew limit, routed           | 0              | 52 to 67 (0.421 ns worst) | R16 sign-off   |
+| Clock pins over 60 ps slew at TT           | 0              | 312 (126.5 ps worst) | R16 sign-off        |
+| Static IR drop, VDD and VSS                | at most 3%     | 1.97%, 2.62%        | R16 sign-off ir      |
+| Power at TT, workload activity             |                | 76.2 mW             | R16 sign-off power   |
+| Cell area, routed                          |                | 14,763 um2          | R16 sign-off         |
 
 The planned 48,000 cells were corrected to the first synthesis in the
 specification (section 11). The largest item is the per-queue command
@@ -104,19 +108,23 @@ Closed:
 - Detailed routing ends with no marker (R14, eight passes); the stacked
   SRAMs' 0.96 um gap removed R13's five M4 markers.
 - A whole sign-off run in both modes at both corners on the final database
-  and its GDS (R15: R14's stages, rebuilt from committed files in an empty
+  and its GDS (R16: R14's stages, rebuilt from committed files in an empty
   build folder, then the ECO, fill and `make signoff`), ending SIGNOFF OPEN
   with each miss listed in signoff/pending. Slack (setup and hold at every
   corner in both modes), structure, crossings, equiv, gatesim, power, ir,
   routing, drc, lvs, grid, placement, rtl and mutants pass.
-- ECO stage (R15): threshold flavour swaps planned on extracted
+- ECO stage (R15, R16): threshold flavour swaps planned on extracted
   parasitics and made on a fresh copy of the routed database, with every
   wire kept and checked (setup -79.0 to +10.1 ps at SS, hold -7.7 to +0.4
-  ps at FF, 126 cells).
-- Hand-off views on the final database (R15, `make views`): LEF abstract,
+  ps at FF, the SQ pointer SRAM's skew 88.4 to 67.9 ps, 124 cells).
+- `make signoff` from a fresh clone (R17, commit e880808, the flow before
+  the ECO): every stage, a whole sign-off verdict (SIGNOFF OPEN, every miss
+  pending), the clock report and the own checks, in 237 minutes, with R14's
+  figures reproduced exactly.
+- Hand-off views on the final database (R16, `make views`): LEF abstract,
   netlist, SDCs, Liberty and SPEF at SS and FF in a session each, GDS; the
   views check passes.
-- Own checks on the final database (R15) pass: four-state reset
+- Own checks on the final database (R16) pass: four-state reset
   simulation, scan shift simulation (16 of 16 chains shift), cell mix
   (SLVT 11.6%, hold buffers 8.91%), outline (58.7% final utilization) and
   the supply feed points (27 and 30 points agree). Each own check has a bad
@@ -137,14 +145,17 @@ Open (each sign-off miss is a row of signoff/pending):
   The tag counter registers of a fetcher tag are placed up to 100 um from
   the rest of their clock gate's registers, and one level-1 tree buffer
   drives both groups through a long wire.
-- Clock report: two misses, the SQ pointer SRAM 88.4 ps from the latest
-  register at SS (limit 80) and the port registers at 368.6 ps of
-  insertion (limit 350). The register spread is within 80 ps (63.6 ps at
-  SS, 65.7 ps at FF).
+- Clock report: one miss, the port registers at 368.6 ps of insertion at
+  SS (limit 350), behind the free roots' padding, whose clock cells are in
+  SLVT already. Every SRAM is within 80 ps of skew, and the register spread
+  is 63.6 ps at SS and 65.7 ps at FF.
 - An ECO that adds, removes or resizes cells needs a detailed route on the
   routed database, and one tried on R14's database passed 47 GB in the
   router's first pass and was stopped by the kernel (R15). The three misses
   above need such an ECO, or a new clock tree and route.
+- The ECO stage of the present commit has not run from a fresh clone (R17
+  ran the commit before it). It ran in R14's build folder, whose stages up
+  to detailed routing carry the same content stamps.
 - Clock trunk: on global routes the trunk's wires detour around the
   crowded west half (R13: one 86 um branch took 213 um of guides), while the
   plan puts the trunk on M6 and M7; it is not routed ahead of global
@@ -159,10 +170,6 @@ Open (each sign-off miss is a row of signoff/pending):
   shows only while `ftx_valid` is low, where the interface specification
   leaves the data free. No check at the ports that the specification
   supports was found for either.
-- `make signoff` has not run from a fresh clone. Run R14 ran it in an empty
-  build folder of this checkout, with the stages up to routing started by
-  `make place` and `make route` (about four hours to GDS at these thread
-  counts).
 
 ## Tools
 
@@ -192,8 +199,8 @@ model` installs the Debian package `rumur`.
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Run R14 started from an empty build folder
-and was made with `make place` and `make route`. Run R15 then ran `make
-signoff SIGNOFF_FLAGS=--record` in the same folder, which found every stage
+and was made with `make place` and `make route`. Runs R15 and R16 then ran
+`make signoff SIGNOFF_FLAGS=--record` in the same folder, which found every stage
 up to detailed routing up to date and ran the ECO, fill and GDS, the whole
 sign-off and the own checks, and recorded the figures in runs/signoff.csv.
 `signoff run --record` generates that file, and the sign-off check `record`
