@@ -161,8 +161,13 @@ Open (each sign-off miss is a row of signoff/pending):
   plan puts the trunk on M6 and M7; it is not routed ahead of global
   routing.
 - The fast timing model's own session reads hold -9.9 ps on the final
-  database, where sign-off reads +0.4 ps at FF. Its SDC leaves the clock
-  port undriven; the path was not read.
+  database, where sign-off reads +0.4 ps at FF. The path runs from
+  `scan_in[3]` through a hold buffer to an SI pin (sign-off: +2.1 ps). Its
+  input delay counts from a reference register's clock, which arrives at
+  174.7 ps in the model's session and 194.7 ps in sign-off, while the
+  capture clock moves only from 235.3 to 227.3 ps. The model's SDC leaves
+  the clock port undriven; why the reference clock moves more was not
+  found.
 - Two mutants survive the bench (sign-off mutants, 28 of 30 caught). A
   clock inverted at one CSN clock gate changes no port, since that word is
   never read and written in one cycle in functional operation. One FC
