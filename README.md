@@ -131,9 +131,9 @@ Closed:
   case that it rejects, and each rejected it in this run.
 - Continuous integration (`make ci`): reference model tests, bench with
   coverage and mutants, the lean placement with its checks, the early
-  sign-off run and the own checks. A clean clone at 36d5303 passed
-  (ci: 5 passed, 0 failed, about 20 minutes on 9 cores); later commits
-  change only the README and runs/.
+  sign-off run and the own checks. A clean clone at 01ee201 passed
+  (ci: 5 passed, 0 failed, 19 minutes on 9 cores); later commits change
+  only the README.
 
 Open (each sign-off miss is a row of signoff/pending):
 
