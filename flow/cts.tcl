@@ -41,7 +41,12 @@ puts "cts: [llength $sram_pins] SRAM clock pins held back"
 # enable, so that no gated tree is deeper than a free one. The span limit
 # came from run R14, where the tag counters of one fetcher tag sat 100 um
 # from the rest of their gate's registers, and one tree buffer drove both
-# groups through a long wire at up to 126 ps of clock slew at TT.
+# groups through a long wire at up to 126 ps of clock slew at TT. It was
+# halved to 50 um after run R18, where the latest port registers (364 ps at
+# SS on routed parasitics) sat on a clone of the host write data gate whose
+# 37 registers spanned 71 um of the port strip: its last buffer drove a
+# register 55 um away, 35 ps of wire, while a clone of the same gate 90 um
+# west reached its registers at 329 ps.
 source flow/clusters.tcl
 set clones 0
 foreach sink [[$block findNet clk] getITerms] {

@@ -83,10 +83,24 @@ repair_timing -setup -skip_gate_cloning -setup_margin $grt_setup_margin_ps -max_
 global_route -start_incremental
 detailed_placement -max_displacement {600 200}
 global_route -end_incremental -congestion_report_file $reports.congestion
+
+# Repair splits each net over the fanout cap with BUFx2 buffers of 40 loads
+# each and does not time the nets that it creates in the same pass. Run
+# R18's global route database ended with 144 pins over the slew limit at SS
+# on these nets (D pins of the CSN file among them), which came out at up to
+# 0.34 ns once routed; a second pass on that database cleared them all with
+# 61 buffers and 10 resizes. The pass comes last, after timing repair.
+estimate_parasitics -global_routing
+puts "route: [sta::max_slew_violation_count] pins over the slew limit before the last design repair"
+repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
+global_route -start_incremental
+detailed_placement -max_displacement {600 200}
+global_route -end_incremental -congestion_report_file $reports.congestion
 global_connect
 
 estimate_parasitics -global_routing
 report_slack "global route, repaired"
+puts "route: [sta::max_slew_violation_count] pins over the slew limit after repair"
 report_clock_slew "global route" $clock_slew_limit_ps
 report_arrivals "global route, repaired"
 report_hold_buffers $hold_area_pct
