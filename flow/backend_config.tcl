@@ -10,7 +10,8 @@ set tree_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t
 set delay_buffer        BUFx2_ASAP7_75t_SL
 set clock_gate_fast     ICGx1_ASAP7_75t_SL
 set gate_clone_limit    64
-set gate_span_um        50
+set gate_span_um        100
+set port_gate_span_um   50
 set cluster_size        12
 set cluster_diameter    30
 set sram_lead_ps        {10 20}

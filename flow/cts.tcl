@@ -41,12 +41,16 @@ puts "cts: [llength $sram_pins] SRAM clock pins held back"
 # enable, so that no gated tree is deeper than a free one. The span limit
 # came from run R14, where the tag counters of one fetcher tag sat 100 um
 # from the rest of their gate's registers, and one tree buffer drove both
-# groups through a long wire at up to 126 ps of clock slew at TT. It was
-# halved to 50 um after run R18, where the latest port registers (364 ps at
-# SS on routed parasitics) sat on a clone of the host write data gate whose
-# 37 registers spanned 71 um of the port strip: its last buffer drove a
-# register 55 um away, 35 ps of wire, while a clone of the same gate 90 um
-# west reached its registers at 329 ps.
+# groups through a long wire at up to 126 ps of clock slew at TT.
+#
+# Gates whose registers all sit in the port strip take a 50 um limit. In run
+# R18 the latest port registers (364 ps at SS on routed parasitics) sat on a
+# clone of the host write data gate whose 37 registers spanned 71 um of the
+# strip, and its two-level subtree came out 35 ps later than a clone of the
+# same gate spanning less. A 50 um limit on every gate gave 618 clones and
+# 3,114 pad buffers, and the tree's latest register and setup both got worse
+# (349.9 against 333.9 ps, -55.1 against -12.0 ps), so the strip alone
+# takes it.
 source flow/clusters.tcl
 set clones 0
 foreach sink [[$block findNet clk] getITerms] {
@@ -54,11 +58,14 @@ foreach sink [[$block findNet clk] getITerms] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     set items {}
+    set span $port_gate_span_um
     foreach load [$gated getITerms] {
         if {![$load isInputSignal]} continue
         lappend items [list $load {*}[[$load getInst] getLocation]]
+        set group [[$load getInst] getGroup]
+        if {$group eq "NULL" || [$group getName] ne "port_strip"} { set span $gate_span_um }
     }
-    set groups [split_by_location $items $gate_clone_limit [units $gate_span_um]]
+    set groups [split_by_location $items $gate_clone_limit [units $span]]
     for {set part 1} {$part < [llength $groups]} {incr part} {
         set group [lindex $groups $part]
         set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$part]
