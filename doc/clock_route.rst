@@ -69,9 +69,19 @@ run R11 a free root below that tree put three more buffer levels (about
 75 ps) ahead of the free registers, which were then the latest in the
 block (377 ps against the 350 ps limit). The gate itself is placed at that middle, because the
 tree builder moves the driver of every listed net there in any case. A gate
-with more than 64 registers is split by x into clones that share its
-enable, so that no gated tree is deeper than a free one. Every clock gate is
-the SLVT ICGx1.
+with more than 64 registers, or with registers spread over more than
+100 um, is split by location into clones that share its enable, so that no
+gated tree is deeper than a free one. Every clock gate is the SLVT ICGx1.
+
+A gate whose registers all sit in the 10 um port strip is split at 50 um.
+The strip holds its registers in one line along x, so a clone of 64
+registers can run the whole 100 um, and its two-level tree then carries
+long leaf wires. In run R18 the latest port registers sat on such a clone
+of the host write data gate (37 registers over 71 um), 35 ps later than a
+narrower clone of the same gate. A 50 um limit on every gate was tried on
+R18's placement and gave 618 clones, 3,114 pad buffers, a latest register
+of 349.9 ps and setup of -55.1 ps after the tree's repair (R18: 154 clones,
+333.9 ps and -12.0 ps), so only the strip takes it.
 
 The tree builder is given the tap nets, the free nets and every gated net,
 with clusters of at most 12 sinks within 30 um. Without the list it would
@@ -251,6 +261,14 @@ worst path 26 ps closer but read most endpoints 13 ps too pessimistic, so
 the layer RC stays. Since run R18 the global route stage caps fanout at 40
 before it repairs, and repairs setup once more after hold repair and
 legalization, which took 19 ps of setup back in R14.
+
+Repair splits a net over the fanout cap with BUFx2 buffers of 40 loads each
+and does not time the nets that it makes in the same pass. R18's global
+route database ended with 144 pins over the slew limit at SS on such nets,
+among them the D pins of the CSN file, and 83 were still over once routed
+and after the flavour ECO (0.340 ns worst). Since run R19 the stage ends
+with a second design repair after the last timing repair, which cleared
+all 144 on R18's database with 61 buffers and 10 resizes.
 
 4. Route
 ========
