@@ -62,6 +62,20 @@ global_route -start_incremental
 detailed_placement -max_displacement {600 200}
 global_route -end_incremental -congestion_report_file $reports.congestion
 
+# Repair splits each net over the fanout cap with BUFx2 buffers of 40 loads
+# each and does not time the nets that it makes in the same pass. Run R18's
+# global route database ended with 144 pins over the slew limit at SS on
+# such nets (D pins of the CSN file among them), which came out at up to
+# 0.34 ns once routed, so a second pass follows on their own routes. A
+# second pass placed after hold repair (trial of run R19) cleared them but
+# sped up one SRAM write data net and left hold at -17.6 ps at FF.
+estimate_parasitics -global_routing
+puts "route: [sta::max_slew_violation_count] pins over the slew limit after the first design repair"
+repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
+global_route -start_incremental
+detailed_placement -max_displacement {600 200}
+global_route -end_incremental -congestion_report_file $reports.congestion
+
 estimate_parasitics -global_routing
 # No gate cloning: in run R12 repair cloned a clock gate as if it were logic
 # and left the clone's clock pin unconnected.
@@ -84,18 +98,20 @@ global_route -start_incremental
 detailed_placement -max_displacement {600 200}
 global_route -end_incremental -congestion_report_file $reports.congestion
 
-# Repair splits each net over the fanout cap with BUFx2 buffers of 40 loads
-# each and does not time the nets that it creates in the same pass. Run
-# R18's global route database ended with 144 pins over the slew limit at SS
-# on these nets (D pins of the CSN file among them), which came out at up to
-# 0.34 ns once routed; a second pass on that database cleared them all with
-# 61 buffers and 10 resizes. The pass comes last, after timing repair.
+# Slew left by timing repair is repaired once more, and hold after it,
+# since a faster net can break hold.
 estimate_parasitics -global_routing
-puts "route: [sta::max_slew_violation_count] pins over the slew limit before the last design repair"
-repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
-global_route -start_incremental
-detailed_placement -max_displacement {600 200}
-global_route -end_incremental -congestion_report_file $reports.congestion
+set over [sta::max_slew_violation_count]
+puts "route: $over pins over the slew limit after timing repair"
+if {$over} {
+    repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_count_pct
+    set_dont_use $hold_delay_cells
+    global_route -start_incremental
+    detailed_placement -max_displacement {600 200}
+    global_route -end_incremental -congestion_report_file $reports.congestion
+}
 global_connect
 
 estimate_parasitics -global_routing
