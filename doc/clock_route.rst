@@ -266,9 +266,13 @@ Repair splits a net over the fanout cap with BUFx2 buffers of 40 loads each
 and does not time the nets that it makes in the same pass. R18's global
 route database ended with 144 pins over the slew limit at SS on such nets,
 among them the D pins of the CSN file, and 83 were still over once routed
-and after the flavour ECO (0.340 ns worst). Since run R19 the stage ends
-with a second design repair after the last timing repair, which cleared
-all 144 on R18's database with 61 buffers and 10 resizes.
+and after the flavour ECO (0.340 ns worst). Since run R19 a second design
+repair follows the first on the new buffers' own routes, before timing
+repair, and a third runs only if timing repair leaves a pin over the
+limit, followed by hold repair. In R19 the second pass found 292 pins over
+and left none. A trial that ran the second pass last, after hold repair,
+cleared 171 pins but left hold at -17.6 ps at FF on one SRAM write data pin
+whose net it had sped up.
 
 4. Route
 ========
