@@ -322,6 +322,66 @@ it marks, so the second session reads the routed database afresh, makes
 the listed swaps, checks that each keeps the outline and pin shapes and
 that no net lost a wire, and extracts and reports the timing again.
 
+4.1 Rerouting ECO
+-----------------
+
+The optional stage ``make eco-reroute`` repairs what flavour swaps cannot,
+with resized cells and new buffers, and routes again only the nets that it
+changes. It reads 6_2_eco.odb and writes 6_3_eco_reroute.odb, which fill
+does not read, so the chain is unchanged. The stage runs in one session on
+two threads whatever ``THREADS`` says, and prints its peak memory.
+
+Parasitics are extracted from the routed wires, and design repair runs with
+the margins of the global route stage. Setup and hold repair run only when
+either is negative. The incremental global router is started before the
+first change, because the resizer needs it, and it drops the wires of every
+net that a change touches. Legalization holds every untouched cell FIRM, so
+that only new and resized cells move. A net is changed when it is new, when
+its pins differ, or when it reaches a cell that is new, moved, flipped or of
+another master. The global router then routes the changed nets, and every
+other net keeps its wires and loses its guides. The detailed router routes
+only the nets without wires in its first three passes when other nets are
+wired. Its later passes repair markers and can move the wires of other nets
+near them, which the stage counts.
+
+The following table lists the checks, each of which stops the stage.
+
+======================  ================================================
+Check                   Fails when
+======================  ================================================
+Lost wire               a net lost its wire and is not changed
+Changed nets            more than 2,000 nets change
+Guides                  a changed net of two or more pins has no guide
+Unrouted nets           a net of two or more pins has no wire
+Router markers          any marker is left after detailed routing
+Slew                    a pin is over the slew limit at SS after the ECO
+======================  ================================================
+
+``make test-eco-reroute`` runs the stage with one more routed net unwired
+(tests/cases/eco_reroute_bad) and passes only when the lost-wire check
+names that net.
+
+The following table gives the memory and time of each part on run R18's
+database in run R20, on two threads.
+
+======================================  ============  ==========
+Part                                    Peak memory   Time
+======================================  ============  ==========
+Extraction, repair, global route        4.8 GB        3.0 min
+Pin access of the whole block           5.2 GB        19.5 min
+Track assignment of 13,138 guides       5.9 GB        0.2 min
+First pass of the detailed router       over 10 GB    stopped
+======================================  ============  ==========
+
+The stage has not finished on this block. The router's first pass tiles
+the whole gcell grid however few nets need routing, and its memory grew by
+2 to 8 GB over the first tenth of the tiles in the trials, so the stage
+needs about the memory of a detailed route of the whole block (38.4 GB at
+12 threads in run R18). A session
+capped at 10 GB was stopped in that pass in every trial, also with the grid
+cut down to a window of a third of the die. The output keeps guides only
+on the changed nets, so a global route started from it sees no other net.
+
 5. Finish
 =========
 
@@ -372,6 +432,7 @@ cts           5_cts.odb             trunk, trees, padding, SRAM clocks, repair
 grt           6_1_grt.odb           global route and repair on its parasitics
 route         6_route.odb           antennas and detailed route
 eco           6_2_eco.odb           flavour swaps for setup, hold and slew
+eco-reroute   6_3_eco_reroute.odb   resizes and buffers, routes the changed nets
 finish        7_final.odb, .gds     fill, DEF, netlist, GDS
 clock-report  7_final_clock.rpt     insertion and skew per SRAM and port group
 signoff       build/signoff/full    the whole chain and a whole sign-off run

@@ -52,6 +52,16 @@ $(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_2_eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_2_eco.log | grep -E "^(eco|slack):|Error|ERROR"
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(FLOW_DIR)/6_2_eco_apply.log | grep -E "^(eco|slack):|Error|ERROR"
 
+# ---- Rerouting ECO ----------------------------------------------------------
+# An optional stage, outside the chain: fill still starts from ROUTED_DB.
+.PHONY: eco-reroute eco-reroute-bad test-eco-reroute
+eco-reroute: $(FLOW_DIR)/6_3_eco_reroute.odb
+
+$(FLOW_DIR)/6_3_eco_reroute.stamp: $(FLOW_DIR)/6_2_eco.odb FORCE
+	$(call stamp,flow/eco_reroute.tcl flow/route_config.tcl flow/detail_config.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/6_2_eco.odb)
+$(FLOW_DIR)/6_3_eco_reroute.odb: $(FLOW_DIR)/6_3_eco_reroute.stamp
+	$(OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(FLOW_DIR)/6_3_eco_reroute.log | grep -E "^(eco|slack):|Error|ERROR"
+
 # ---- Fill and final views ---------------------------------------------------
 $(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/$(ROUTED_DB).odb FORCE
 	$(call stamp,flow/finish.tcl flow/backend_config.tcl $(OR_COMMON) $(FLOW_DIR)/$(ROUTED_DB).odb)
@@ -100,6 +110,24 @@ test-clock-report:
 	@grep -q "^FAIL slow: bad_unclocked_register has no clock arrival" $(FLOW_DIR)/clock_report_bad.log \
 	    || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
 	@echo "clock_report rejects the bad case: $$(grep -c '^FAIL' $(FLOW_DIR)/clock_report_bad.log) misses"
+
+ECO_REROUTE_BAD := tests/cases/eco_reroute_bad
+
+# The bad case unwires a net that the ECO leaves alone. eco-reroute-bad shows
+# the failure, and test-eco-reroute passes only when the stage stops on that
+# net's lost wire.
+eco-reroute-bad:
+	@test -f $(FLOW_DIR)/6_2_eco.odb || { echo "no $(FLOW_DIR)/6_2_eco.odb: run the flow first"; exit 1; }
+	ECO_REROUTE_UNWIRE=$(ECO_REROUTE_BAD)/unwire.txt $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/6_3_eco_reroute_bad.log | grep -E "^eco:|Error|ERROR"
+
+test-eco-reroute:
+	@mkdir -p $(FLOW_DIR)
+	@if $(MAKE) --no-print-directory eco-reroute-bad > $(FLOW_DIR)/eco_reroute_bad.log 2>&1; then \
+	    echo "eco_reroute passed the bad case"; exit 1; fi
+	@grep -qF "eco: net $$(grep -v '^#' $(ECO_REROUTE_BAD)/unwire.txt | head -1) lost its wire but was not changed" \
+	    $(FLOW_DIR)/eco_reroute_bad.log || { tail -20 $(FLOW_DIR)/eco_reroute_bad.log; exit 1; }
+	@echo "eco_reroute rejects the bad case: $$(grep -c 'lost its wire' $(FLOW_DIR)/eco_reroute_bad.log) lost wires"
 
 # ============================================================================
 # Sign-off
