@@ -109,6 +109,8 @@ test-clock-report:
 	    echo "clock_report passed the bad case"; exit 1; fi
 	@grep -q "^FAIL slow: bad_unclocked_register has no clock arrival" $(FLOW_DIR)/clock_report_bad.log \
 	    || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
+	@grep -q "^FAIL slow: all registers (33) insertion 360.0 ps over 350" $(FLOW_DIR)/clock_report_bad.log \
+	    || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
 	@echo "clock_report rejects the bad case: $$(grep -c '^FAIL' $(FLOW_DIR)/clock_report_bad.log) misses"
 
 ECO_REROUTE_BAD := tests/cases/eco_reroute_bad

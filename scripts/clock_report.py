@@ -48,6 +48,9 @@ def judge(corner, rows, insertion_limit, skew_limit, srams):
     if not ports:
         raise ValueError(f"{corner}: no port register under u_port_*")
     groups.append((f"port registers ({len(ports)})", ports))
+    # The insertion limit holds for every register, not only the port group.
+    everything = [row for row in rows if row[0] != "sram"]
+    groups.append((f"all registers ({len(everything)})", everything))
 
     lines, misses = [], []
     for name, members in groups:
@@ -65,7 +68,7 @@ def judge(corner, rows, insertion_limit, skew_limit, srams):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judge clock arrivals per SRAM and for the port registers.")
+    parser = argparse.ArgumentParser(description="Judge clock arrivals per SRAM, for the port registers and for all registers.")
     parser.add_argument("--corner", nargs=2, action="append", metavar=("NAME", "TABLE"), required=True)
     parser.add_argument("--insertion", type=float, default=350.0, help="limit in ps")
     parser.add_argument("--skew", type=float, default=80.0, help="limit in ps")
@@ -96,7 +99,7 @@ def main():
     if misses:
         print(f"clock_report: {len(misses)} misses")
         return 1
-    print("clock_report: every SRAM and the port registers within limits")
+    print("clock_report: every SRAM and every register within limits")
     return 0
 
 
