@@ -379,7 +379,7 @@ the whole gcell grid however few nets need routing, and its memory grew by
 needs about the memory of a detailed route of the whole block (38.4 GB at
 12 threads in run R18). A session
 capped at 10 GB was stopped in that pass in every trial, also with the grid
-cut down to a window of a third of the die. The output keeps guides only
+cut down to a window of a fifth of the die. The output keeps guides only
 on the changed nets, so a global route started from it sees no other net.
 
 5. Finish

@@ -10,9 +10,9 @@ on run R18's database after the flavour ECO (``6_2_eco.odb``, flow of commit
 13000ec), copied with R18's setup folder into a work folder outside the
 repository. Every OpenROAD session ran on two threads under a memory
 watchdog that stops the session above 10 GB (5 GB while another chain's
-detailed route ran on the machine). The trials T1 to T10 came first, and the
-stage as committed then ran once under make. No database from this run is
-committed or used downstream.
+detailed route ran on the machine). The trials T1 to T10 came before the
+stage as committed ran once under make, and T11 after it. No database from
+this run is committed or used downstream.
 
 2. Cause
 ========
@@ -76,6 +76,7 @@ T7     windows, plan session with pin access             5.1 GB     22.1 min    
 T8     window 0 (7,100 um2), stored pin access           5.1 GB     1.4 min     stopped at the 5 GB cap
 T9     windows 4 and 7 (1,700 and 1,300 um2)             10.4 GB    1.5 min     both stopped in the first pass
 T10    as T9, window 7 with the grid origin at 0         10.3 GB    1.7 min     4.9 GB at 10%, stopped
+T11    as T4, grid cut to x below 70 um (50 nets)        10.2 GB    21.8 min    3.7 GB at 10%, 7.9 GB at 20%, stopped
 =====  ================================================  =========  ==========  ==========================================
 
 Pin access of the whole block took 19.5 minutes on two threads (38 min of
@@ -91,7 +92,9 @@ session of its own, which read the stored access points
 session would cost 20 minutes a window, so the windows were dropped and
 the stage routes the whole block in one session. The watchdog was changed
 during T7 to stop sessions at 5 GB while another chain's detailed route
-ran, which stopped T8.
+ran, which stopped T8. A last trial with pin access in the session and the
+grid cut to a fifth of the die (T11, 10,000 um2 around 50 of the changed
+nets) passed 10 GB as well.
 
 5. Stage run
 ============
