@@ -127,6 +127,17 @@ planned change is MX for the seven lower and single macros that the table
 marks, and exchange context channels of 16 um. Run R18 still has the
 floorplan of run R14, so neither is built yet.
 
+Run R21 built the change on the flow of run R19 and took it through global
+route. Mirrored macros are lowered by 24 nm to keep their pins on the M4
+tracks, so the stack gap becomes 0.984 um, and the context channels needed
+16.2 um for a 14 um row after the halos. Sixteen of the seventeen clock
+pins then sat within 4.1 um of their buffers, and their slew at SS on
+global route parasitics fell from up to 208.1 ps to at most 25.5 ps, the
+SQ pointers apart (138.0 ps). The cells that moved into the new channel
+rows unbalanced the register tree, however (latest register 362.8 ps and
+setup -5.2 ps at global route, against 350.0 ps and +10.7 ps in R19), so
+the change is kept as a patch (runs, R21 record) and is not in the flow.
+
 4. Pins
 =======
 

@@ -54,25 +54,31 @@ its boundary flops must therefore be accounted for at chip level. The clock
 report gives the measured insertion delay and skew for each SRAM and for the
 port register group.
 
-The clock report of run R18's final database (runs/, R18 clock report)
-gives the following figures. The fabric should balance its tree to the
-register mean, and allow for the spread about it.
+The clock report of run R19's final database (runs/, R19 clock report)
+gives the following figures. Insertion is the late arrival, with the SDC's
+5% late derate. The fabric should balance its tree to the register mean,
+and allow for the spread about it.
 
-.. table:: Clock insertion of run R18, extracted parasitics
+.. table:: Clock insertion of run R19, extracted parasitics
 
    ========================================  ============  ============
    Figure                                    SS (ps)       FF (ps)
    ========================================  ============  ============
-   Register arrival, mean                    317.6         211.3
-   Register spread, all registers            48.4          35.2
-   Port register group, latest               362.2         248.7
-   Port register group, skew to registers    43.2          34.8
-   SRAM clock pins, insertion                307.1-350.0   202.2-250.6
-   SRAM skew to the registers, worst         58.8          41.7
+   Register arrival, mean                    321.4         214.5
+   Register spread, all registers            47.0          32.7
+   Latest register, late arrival             375.1         248.2
+   Latest register, nominal arrival          348.5
+   Port register group, latest               361.4         241.2
+   Port register group, skew to registers    41.8          29.1
+   SRAM clock pins, insertion                325.7-347.4   217.1-259.8
+   SRAM skew to the registers, worst         43.1          46.0
    ========================================  ============  ============
 
-The port registers' 362.2 ps at SS and one SRAM at 350.0 ps are over the
-350 ps target, so the block is not signed off on this figure.
+The nominal arrival is taken midway between the early and the late one.
+On late arrivals the port registers (361.4 ps) and the latest register
+(375.1 ps, ``ftx_data[218]`` in the port strip) are over the 350 ps
+target at SS, so the block is not signed off on this figure. On the
+nominal arrival no register is over 350 ps.
 
 2.2 Reset
 ---------
@@ -203,7 +209,7 @@ functional use.
 
 The views below are built by ``make views`` from the final database, the
 timing views in one session for each corner. The LEF abstract, both
-Liberty models and both SDCs of run R18's final database are kept under
+Liberty models and both SDCs of run R19's final database are kept under
 views/ in the repository, and
 sign-off's rebuilt check compares them with those just built.
 
@@ -249,13 +255,13 @@ register's clock arrival after the ``clk`` port instead, the late arrival on
 ``-max`` delays and the early one on ``-min``, as the timer takes a reference
 pin. The registers of functional mode are given below.
 
-.. table:: Reference registers, functional mode, run R18
+.. table:: Reference registers, functional mode, run R19
 
    ======  ================================================  ==========  =========
    Corner  Register clock pin                                Early (ps)  Late (ps)
    ======  ================================================  ==========  =========
-   SS      ``u_coalesce.calc_word[15]$_DFF_P_/CLK``          295.4       339.7
-   FF      ``u_fetch.tag_end[21][11]$_DFFE_PP_/CLK``         196.4       226.3
+   SS      ``u_builder.csn[7951]$_DFF_P_/CLK``               296.3       346.5
+   FF      ``ftx_data[5]$_DFFE_PP_/CLK``                     198.9       230.1
    ======  ================================================  ==========  =========
 
 8.2 Agreement with sign-off
@@ -266,28 +272,28 @@ session reads the full netlist, the parasitics of the sign-off run and the
 sign-off SDC in the order that sign-off reads them. This session is the
 project's own, not the sign-off tool. The other session loads the model
 alone under a top level of its ports, with the hand-off SDC. The worst slack
-of each interface group on run R18's final database is given below, as
+of each interface group on run R19's final database is given below, as
 model / sign-off in ps.
 
-.. table:: Port slack of the models and of sign-off, run R18
+.. table:: Port slack of the models and of sign-off, run R19
 
    =======================  ======  ===============  =============  ===============  ===============
    Interface                Corner  Input setup      Input hold     Output setup     Output hold
    =======================  ======  ===============  =============  ===============  ===============
-   Host read and write      SS      +94.2 / +67.9    +77.9 / +49.0  +322.6 / +327.9  +119.4 / +96.9
-   FC transmit and receive  SS      +137.5 / +116.7  +81.1 / +52.1  +412.7 / +419.0  +127.7 / +102.4
-   Doorbell and MSI-X       SS      +383.6 / +368.6  +77.4 / +49.6  +557.2 / +563.4  +115.0 / +91.2
-   Clock, reset and scan    SS      +463.6 / +453.7  +79.6 / +49.6  +530.8 / +535.9  +106.7 / +85.3
-   Host read and write      FF      +334.8 / +316.2  +30.8 / +15.3  +498.6 / +503.5  +57.3 / +43.9
-   FC transmit and receive  FF      +364.2 / +350.1  +30.3 / +14.7  +511.6 / +516.0  +65.7 / +50.0
-   Doorbell and MSI-X       FF      +542.9 / +532.0  +28.3 / +13.8  +642.3 / +646.8  +54.8 / +40.7
-   Clock, reset and scan    FF      +592.2 / +583.2  +25.0 / +8.9   +617.6 / +622.4  +50.1 / +37.2
+   Host read and write      SS      +72.7 / +45.3    +77.6 / +48.6  +322.7 / +328.4  +121.3 / +99.1
+   FC transmit and receive  SS      +145.6 / +124.6  +78.3 / +49.4  +387.5 / +394.0  +125.3 / +98.6
+   Doorbell and MSI-X       SS      +379.9 / +364.9  +71.0 / +42.9  +562.5 / +568.9  +119.4 / +96.0
+   Clock, reset and scan    SS      +459.9 / +449.5  +77.2 / +47.6  +531.9 / +537.4  +111.5 / +89.8
+   Host read and write      FF      +317.0 / +297.3  +31.1 / +15.6  +496.1 / +501.3  +57.9 / +44.3
+   FC transmit and receive  FF      +372.0 / +357.5  +28.8 / +13.3  +495.8 / +500.4  +64.7 / +48.4
+   Doorbell and MSI-X       FF      +543.1 / +531.9  +24.8 / +10.2  +641.6 / +646.9  +57.1 / +43.2
+   Clock, reset and scan    FF      +591.8 / +582.3  +25.2 / +9.5   +617.0 / +622.1  +52.7 / +39.5
    =======================  ======  ===============  =============  ===============  ===============
 
 The session that writes each model has the full netlist with the clock port
-undriven. It reads sign-off's worst setup at SS (+10.0 ps) and worst hold at
-FF (+2.4 ps). The groups agreed with sign-off within 2.6 ps in that session
-on run R16's database, which was not measured again on R18's.
+undriven. It reads sign-off's worst setup at SS (+10.1 ps) and worst hold at
+FF (+1.1 ps). The groups agreed with sign-off within 2.6 ps in that session
+on run R16's database, which was not measured again on R18's or R19's.
 
 8.3 Limits
 ----------
@@ -296,13 +302,13 @@ The models are less exact than the netlist, for the reasons below.
 
 * write_timing_model sets the SDC's derates aside, so the setup and hold
   constraints carry no on-chip variation. Input slack read on a model is
-  9 to 30 ps above sign-off's (R18; R16: 9 to 31 ps).
+  9.5 to 29.6 ps above sign-off's (R19; R18: 9 to 30 ps).
 * Each clock-to-output arc has one table, taken from the latest path, so the
   early derate at the top level acts on that path. Output hold read on a
-  model is 13 to 25 ps above sign-off's (R18).
+  model is 13.2 to 26.7 ps above sign-off's (R19).
 * A session with a model alone has no reconvergence credit between the
   launching register and the reference register. Output setup read on a
-  model is 4 to 6 ps below sign-off's (R18).
+  model is 4.6 to 6.5 ps below sign-off's (R19).
 * The models are made in functional mode. Scan shift has no model, and
   ``nqe_shift.sdc`` serves with the netlist.
 * The SRAM views are typical only, so sign-off figures on paths through an
