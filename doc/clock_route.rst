@@ -398,8 +398,11 @@ have no layout and stay empty cells.
 
 The clock report reads the final database in one session per corner,
 extracts parasitics with the kit's rules and reads the functional SDC with
-the tree built. It lists every SRAM and the port register group (the
-registers under ``u_port_*``) at SS and FF.
+the tree built. It lists every SRAM, the port register group (the
+registers under ``u_port_*``) and all registers together at SS and FF.
+Registers that drive output ports carry the port's name after synthesis
+(``ftx_data``, ``hwr_data``), so they count among all registers and not in
+the port group.
 
 An arrival is taken midway between the early and the late arrival, as the
 port budgets are. The insertion delay of a pin is its late arrival. The skew
@@ -417,8 +420,14 @@ Insertion delay     350 ps
 Skew                80 ps
 ==================  ========
 
-``make test-clock-report`` runs the report on a table with two bad SRAMs in
-tests/cases/clock_report_bad and passes only when the report rejects it.
+``make test-clock-report`` runs the report on a table with two bad SRAMs,
+an unclocked register and a register at 360 ps in
+tests/cases/clock_report_bad, and passes only when the report rejects it.
+
+The insertion limit is judged on the late arrival, which carries the SDC's
+5% late derate. In run R19 the latest register arrived at 375.1 ps late and
+at 348.5 ps midway between early and late, so the derate alone puts it
+over the limit.
 
 7. Stages
 =========
