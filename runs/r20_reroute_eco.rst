@@ -153,14 +153,37 @@ The stage as committed stopped on the lost-wire check in 3.0 minutes at
    Error: eco_reroute.tcl, 173 eco: 1 unchanged nets lost their wires
    eco_reroute rejects the bad case: 1 lost wires
 
-7. Not run
+7. Run under a 30 GB cap
+========================
+
+Once run R19's chain and sign-off had finished and the machine was free,
+the stage as committed ran once more on the same database, with the same
+command at two threads and the watchdog at 30 GB. Repair, legalization,
+global routing of the changed nets, pin access and track assignment gave
+the figures of section 5, and the detailed router's first pass then grew
+past the cap 6.5 minutes after it started::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:05:22, memory = 23364.04 (MB).
+   memcap: RSS 30969 MB over limit, killing
+
+The session had run 30.1 minutes. At a tenth of its first pass the stage
+held 23.4 GB, against 14.6 GB for R18's detailed route of the whole block
+on 12 threads, so routing 346 nets with the rest wired takes more memory
+than routing every net from guides. The cause inside the router was not
+traced. A cap above 30 GB was not tried, because a first pass at this rate
+would need about an hour at two threads and its peak would come near the
+machine's 48 GB.
+
+8. Not run
 ==========
 
 No detailed route of the changed nets finished, so the routed checks of
 the stage (unrouted nets, router markers, unchanged nets rerouted by the
 repair passes, slew after the ECO) never ran, and the slew at SS on
 extracted parasitics after the ECO is not known. Setup and hold repair
-were not exercised, since both were met. The stage's memory on a machine
-that lets it finish was not measured. R18's detailed route of the whole
+were not exercised, since both were met. The stage's peak memory was not measured,
+since the run of section 7 was stopped at 31.0 GB. R18's detailed route of the whole
 block peaked at 38.4 GB on 12 threads, with 14.6 GB at a tenth of its first
 pass.

@@ -21,3 +21,4 @@ R17,nqe,signoff,-79.0,-746.4,-7.7,0,0,14763,65711,e880808,r17_fresh_clone.rst
 R18,nqe,signoff,10.0,0.0,2.4,0,0,14963,65711,13000ec,r18_tree_and_scan_enable.rst
 R21,nqe,grt,-5.2,-5.2,3.2,0,,14840,65728,2c5013b+patch,r21_sram_mirror_trial.rst
 R19,nqe,signoff,10.1,0.0,1.1,0,0,15004,65711,2c5013b,r19_closing_run.rst
+R20,nqe,eco-reroute,,,,,,,,87b0bd9,r20_reroute_eco.rst
