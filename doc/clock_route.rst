@@ -370,16 +370,17 @@ Part                                    Peak memory   Time
 Extraction, repair, global route        4.8 GB        3.0 min
 Pin access of the whole block           5.2 GB        19.5 min
 Track assignment of 13,138 guides       5.9 GB        0.2 min
-First pass of the detailed router       over 10 GB    stopped
+First pass of the detailed router       over 31 GB    stopped
 ======================================  ============  ==========
 
 The stage has not finished on this block. The router's first pass tiles
-the whole gcell grid however few nets need routing, and its memory grew by
-2 to 8 GB over the first tenth of the tiles in the trials, so the stage
-needs about the memory of a detailed route of the whole block (38.4 GB at
-12 threads in run R18). A session
-capped at 10 GB was stopped in that pass in every trial, also with the grid
-cut down to a window of a fifth of the die. The output keeps guides only
+the whole gcell grid however few nets need routing. A session capped at
+10 GB was stopped in that pass in every trial, also with the grid cut down
+to a window of a fifth of the die. A session capped at 30 GB held 23.4 GB
+at a tenth of the first pass and was stopped at 31.0 GB, where R18's
+detailed route of the whole block held 14.6 GB at a tenth, on 12 threads.
+The stage therefore needs more memory than this machine leaves, and late
+fixes stay limited to flavour swaps. The output keeps guides only
 on the changed nets, so a global route started from it sees no other net.
 
 5. Finish
