@@ -144,14 +144,18 @@ test-eco-reroute:
 # ============================================================================
 
 # A run empties its folder, so each run is given a folder of its own. The
-# clock report and the own checks run after the verdict, on the final
-# database, and a miss in any of them fails the target.
+# clock report, the own checks and the comparison of the committed timing
+# models with sign-off's reading (views-compare, with its bad cases) run
+# after the verdict, on the final database and sign-off's parasitics, and a
+# miss in any of them fails the target.
 signoff: $(FLOW_DIR)/7_final.gds
 	@grep -q '^odb *= *"$(FLOW_DIR)/7_final.odb"' signoff/nqe.toml \
 	    || { echo "signoff/nqe.toml does not name $(FLOW_DIR)/7_final.odb"; exit 1; }
 	@status=0; signoff run signoff/nqe.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) || status=1; \
 	    $(MAKE) --no-print-directory clock-report || status=1; \
 	    $(MAKE) --no-print-directory -k CHECK_ODB=$(FLOW_DIR)/7_final.odb own-checks selftests || status=1; \
+	    $(MAKE) --no-print-directory views-compare || status=1; \
+	    $(MAKE) --no-print-directory test-views-compare || status=1; \
 	    exit $$status
 
 # A static drop estimate, to judge a grid before routing (not a check).

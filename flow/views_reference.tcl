@@ -2,6 +2,7 @@
 # views_reference.tcl : sign-off timing of one mode at one corner
 # ============================================================================
 
+source flow/views_liberty.tcl
 source flow/corners.tcl
 source flow/views_groups.tcl
 read_db $::env(VIEWS_DB)
@@ -50,3 +51,9 @@ puts [format "views_reference: %s %s worst setup %.1f ps, hold %.1f ps, referenc
 
 # ---- Port groups -----------------------------------------------------------
 if {[info exists ::env(VIEWS_GROUPS)]} { write_group_slack $::env(VIEWS_GROUPS) }
+
+# ---- Every port ------------------------------------------------------------
+if {[info exists ::env(VIEWS_PORTS)]} {
+    source flow/views_ports.tcl
+    write_port_slack $::env(VIEWS_PORTS)
+}

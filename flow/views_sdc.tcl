@@ -38,6 +38,7 @@ set sources 0
 set budgets 0
 set delays 0
 set guards 0
+set models 0
 foreach line [lrange $lines 3 end] {
     if {[regexp {^source /opt/signoff/} $line]} {
         incr sources
@@ -83,13 +84,22 @@ if {$reference_pin ne "" && [llength [get_pins -quiet $reference_pin]]} {
         append text "\n" "if {\[llength \[get_lib_cells -quiet $cells\]\]} { $line }"
         continue
     }
+    if {[regexp {^set_timing_derate\s+-late\s+\S+\s+-cell_delay\s+-net_delay$} $line]} {
+        incr models
+        append text "\n" $line "\n" [string trim {
+# A timing model of the block carries the block's own variation in its
+# arcs, so the common derate is not applied to them again.
+if {[llength [get_lib_cells -quiet */nqe]]} { set_timing_derate -early 1.0 -cell_delay [get_lib_cells */nqe] }
+if {[llength [get_lib_cells -quiet */nqe]]} { set_timing_derate -late  1.0 -cell_delay [get_lib_cells */nqe] }}]
+        continue
+    }
     if {[string match {*$outside*} $line] || [string match {*/opt/signoff*} $line]} {
         error "views_sdc: $signoff_sdc: unresolved line: $line"
     }
     append text "\n" $line
 }
-if {$sources != 1 || $budgets != 1 || !$delays} {
-    error "views_sdc: $signoff_sdc: $sources sources, $budgets at_mean_arrival lines, $delays port delays"
+if {$sources != 1 || $budgets != 1 || !$delays || $models != 1} {
+    error "views_sdc: $signoff_sdc: $sources sources, $budgets at_mean_arrival lines, $delays port delays, $models common late derates"
 }
 
 set channel [open $handoff_sdc w]

@@ -2,6 +2,24 @@
 # ============================================================================
 # compare_views.py : port slack of the timing models against sign-off
 # ============================================================================
+#
+# For each model (stem slow, fast, shift_slow or shift_fast) it reads
+# MODEL_DIR/model_STEM.txt, the slack of every port and check with the model
+# alone under its hand-off SDC, and SIGNOFF_DIR/signoff_MODE_CORNER.txt,
+# sign-off's reading of the full netlist in the same mode and corner. Lines
+# are 'port check slack' (views_ports.tcl). It fails on:
+#   - a missing or empty file, or a line it cannot read;
+#   - a port and check in one reading only;
+#   - any port where the model's slack is above sign-off's;
+#   - an interface group whose worst port reads more than --window ps below
+#     sign-off's worst for a check;
+#   - a port that belongs to no interface group.
+# With --sdc, the reference register of each corner in the hand-off SDCs is
+# compared with sign-off's, and a difference fails too. With --tool, the
+# session's reading of every output port is compared with the endpoint slack
+# that the sign-off run lists for it (TOOL/MODE/CORNER/sta.tsv), and a port
+# missing there or more than 0.01 ps apart fails: that the session reads
+# as sign-off reads is then seen at every output.
 
 import argparse
 import re
@@ -9,30 +27,44 @@ import sys
 from pathlib import Path
 
 GROUPS = {
-    "host": "Host read and write",
-    "fabric": "FC transmit and receive",
-    "doorbell": "Doorbell and MSI-X",
-    "test": "Clock, reset and scan",
+    "host": ("Host read and write", ("hrq_", "hrd_", "hwr_")),
+    "fabric": ("FC transmit and receive", ("ftx_", "frx_")),
+    "doorbell": ("Doorbell and MSI-X", ("dbc_", "msi_")),
+    "test": ("Clock, reset and scan", ("rst_n", "scan_")),
 }
 CORNERS = {"slow": "SS", "fast": "FF"}
-CHECKS = ["Input setup", "Input hold", "Output setup", "Output hold"]
+CHECKS = ["input_setup", "input_hold", "output_setup", "output_hold"]
+HEADS = ["Input setup", "Input hold", "Output setup", "Output hold"]
 
 
-def read_slack(path):
-    """Group name to four slacks in ps, None where no path is timed."""
-    rows = {}
-    for line in Path(path).read_text().splitlines():
+def read_ports(path):
+    found = {}
+    text = Path(path).read_text()
+    for number, line in enumerate(text.splitlines(), 1):
         fields = line.split()
-        if len(fields) != 5 or fields[0] not in GROUPS:
-            raise ValueError(f"{path}: unread line '{line}'")
-        rows[fields[0]] = [None if value == "-" else float(value) for value in fields[1:]]
-    if set(rows) != set(GROUPS):
-        raise ValueError(f"{path}: groups {sorted(rows)}")
-    return rows
+        try:
+            if len(fields) != 3 or fields[1] not in CHECKS:
+                raise ValueError
+            slack = float(fields[2])
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unread line '{line}'")
+        if (fields[0], fields[1]) in found:
+            raise ValueError(f"{path}:{number}: {fields[0]} {fields[1]} twice")
+        found[(fields[0], fields[1])] = slack
+    if not found:
+        raise ValueError(f"{path}: no port")
+    return found
+
+
+def group_of(port):
+    for group, (_, prefixes) in GROUPS.items():
+        if port.startswith(prefixes):
+            return group
+    return None
 
 
 def read_references(sdc):
-    """Corner to reference pin and its early and late arrival, as the hand-off SDC gives them."""
+    """Corner to reference pin and its early and late arrival in a hand-off SDC."""
     block = re.search(r"^set reference \{\n(.*?)\n\}", Path(sdc).read_text(), re.S | re.M)
     if not block:
         raise ValueError(f"{sdc}: no reference table")
@@ -45,53 +77,142 @@ def read_references(sdc):
     return found
 
 
-def cell(model, signoff):
-    if model is None and signoff is None:
-        return "no path"
-    show = lambda value: "none" if value is None else f"{value:+.1f}"
-    return f"{show(model)} / {show(signoff)}"
+def compare(stem, signoff, model, window, fails):
+    """Rows of the table for one model, and the largest gap below sign-off."""
+    only = sorted(set(signoff) ^ set(model))
+    for port, check in only[:10]:
+        side = "sign-off" if (port, check) in signoff else "the model"
+        fails.append(f"{stem}: {port} {check} read by {side} only")
+    if len(only) > 10:
+        fails.append(f"{stem}: {len(only)} port checks read by one side only")
+    worst = {}
+    largest = 0.0
+    for key in sorted(set(signoff) & set(model)):
+        port, check = key
+        group = group_of(port)
+        if group is None:
+            fails.append(f"{stem}: {port} is in no interface group")
+            continue
+        gap = signoff[key] - model[key]
+        if gap < 0:
+            fails.append(f"{port} {check} {stem}: model {model[key]:+.3f} ps above sign-off {signoff[key]:+.3f} ps")
+        largest = max(largest, gap)
+        slot = worst.setdefault((group, check), [None, None])
+        if slot[0] is None or model[key] < slot[0]:
+            slot[0] = model[key]
+        if slot[1] is None or signoff[key] < slot[1]:
+            slot[1] = signoff[key]
+    rows = []
+    corner = CORNERS[stem.split("_")[-1]]
+    for group, (label, _) in GROUPS.items():
+        cells = []
+        for check in CHECKS:
+            pair = worst.get((group, check))
+            if pair is None:
+                cells.append("no path")
+                continue
+            cells.append(f"{pair[0]:+.1f} / {pair[1]:+.1f}")
+            if pair[1] - pair[0] > window:
+                fails.append(f"{stem}: {label} {check} worst port {pair[0]:+.1f} ps, "
+                             f"more than {window:g} ps below sign-off's {pair[1]:+.1f} ps")
+        rows.append([label, corner] + cells)
+    return rows, largest
+
+
+def against_tool(path, signoff, fails):
+    """Output port slack of the session against the sign-off run's endpoint rows."""
+    tool = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and len(fields) >= 6 and fields[2] in ("output setup", "output hold"):
+            tool[(fields[5], "output_" + fields[2].split()[1])] = float(fields[4]) * 1000.0
+    outputs = [key for key in signoff if key[1].startswith("output_")]
+    if not tool or not outputs:
+        fails.append(f"{path}: no output slack to compare")
+        return 0
+    agreed = 0
+    for key in outputs:
+        if key not in tool:
+            fails.append(f"{path}: no sign-off row for {key[0]} {key[1]}")
+        elif abs(tool[key] - signoff[key]) > 0.01:
+            fails.append(f"{key[0]} {key[1]}: session {signoff[key]:+.3f} ps, sign-off run {tool[key]:+.3f} ps")
+        else:
+            agreed += 1
+    for key in sorted(set(tool) - set(outputs))[:5]:
+        fails.append(f"{path}: sign-off times {key[0]} {key[1]}, the session does not")
+    return agreed
+
+
+def table(title, rows):
+    header = ["Interface", "Corner"] + HEADS
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [title, "", rule, "  ".join(t.ljust(w) for t, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(t.ljust(w) for t, w in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule, ""])
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Tabulate the port slack of each model beside sign-off's.")
-    parser.add_argument("--dir", required=True, help="folder of model_CORNER.txt, signoff_CORNER.txt and reference_CORNER.txt")
-    parser.add_argument("--sdc", required=True, help="hand-off SDC of the functional mode")
+    parser = argparse.ArgumentParser(description="Compare the models' port slack with sign-off's, port by port.")
+    parser.add_argument("--stems", nargs="+", required=True, help="models: slow fast shift_slow shift_fast")
+    parser.add_argument("--signoff", required=True, help="folder of signoff_MODE_CORNER.txt")
+    parser.add_argument("--model", required=True, help="folder of model_STEM.txt")
+    parser.add_argument("--window", type=float, default=10.0, help="ps a group's worst may read below sign-off")
+    parser.add_argument("--sdc", nargs="*", default=[], help="hand-off SDCs, to compare their reference registers")
+    parser.add_argument("--tool", help="sign-off run's timing folder, to compare the outputs with its endpoint slack")
     args = parser.parse_args()
-    folder = Path(args.dir)
 
-    try:
-        references = read_references(args.sdc)
-        rows = []
-        worst = 0.0
-        for corner, name in CORNERS.items():
-            model = read_slack(folder / f"model_{corner}.txt")
-            signoff = read_slack(folder / f"signoff_{corner}.txt")
-            pin, early, late = (folder / f"reference_{corner}.txt").read_text().replace("{", "").replace("}", "").split()
-            if (pin, float(early), float(late)) != references[corner]:
-                print(f"note: at {name} sign-off's parasitics give reference {pin} at {early} to {late} ps, "
-                      f"the hand-off SDC {references[corner][0]} at {references[corner][1]} to {references[corner][2]} ps")
-            for group, label in GROUPS.items():
-                pairs = list(zip(model[group], signoff[group]))
-                rows.append([label, name] + [cell(*pair) for pair in pairs])
-                for one, other in pairs:
-                    if (one is None) != (other is None):
-                        raise ValueError(f"{label} at {name}: a path in one session only")
-                    if one is not None:
-                        worst = max(worst, abs(one - other))
-    except (OSError, ValueError, KeyError) as error:
-        print(f"compare_views: {error}")
+    fails = []
+    tables = []
+    ports = 0
+    largest = 0.0
+    for stem in args.stems:
+        corner = stem.split("_")[-1]
+        mode = "shift" if stem.startswith("shift_") else "func"
+        if corner not in CORNERS:
+            fails.append(f"{stem}: no such model")
+            continue
+        try:
+            signoff = read_ports(Path(args.signoff) / f"signoff_{mode}_{corner}.txt")
+            model = read_ports(Path(args.model) / f"model_{stem}.txt")
+        except (OSError, ValueError) as error:
+            fails.append(f"{stem}: {error}")
+            continue
+        if args.tool:
+            try:
+                agreed = against_tool(Path(args.tool) / mode / CORNERS[corner] / "sta.tsv", signoff, fails)
+            except (OSError, ValueError, IndexError) as error:
+                fails.append(f"{stem}: {error}")
+                agreed = 0
+            print(f"{stem}: the session's {agreed} output port checks equal sign-off's within 0.01 ps")
+        rows, gap = compare(stem, signoff, model, args.window, fails)
+        ports += len(signoff)
+        largest = max(largest, gap)
+        name = "functional" if mode == "func" else "scan shift"
+        tables.append((f"nqe_{stem}.lib, {name} mode, {CORNERS[corner]}: model / sign-off (ps)", rows))
+
+    for sdc in args.sdc:
+        mode = "shift" if "shift" in Path(sdc).name else "func"
+        try:
+            references = read_references(sdc)
+            for corner in CORNERS:
+                path = Path(args.signoff) / f"reference_{mode}_{corner}.txt"
+                pin, early, late = path.read_text().replace("{", "").replace("}", "").split()
+                if (pin, round(float(early), 1), round(float(late), 1)) != references[corner]:
+                    fails.append(f"{Path(sdc).name} {corner}: reference {references[corner]}, "
+                                 f"sign-off's parasitics give {pin} at {early} to {late} ps")
+        except (OSError, ValueError, KeyError) as error:
+            fails.append(f"{sdc}: {error}")
+
+    for title, rows in tables:
+        print(table(title, rows))
+    for fail in fails[:40]:
+        print(f"FAIL {fail}")
+    if fails:
+        print(f"compare_views: {len(fails)} misses")
         return 1
-
-    header = ["Interface", "Corner"] + CHECKS
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(rule)
-    print(f"compare_views: model and sign-off differ by at most {worst:.1f} ps")
+    print(f"compare_views: {ports} port checks in {len(args.stems)} models, none above sign-off, "
+          f"at most {largest:.1f} ps below it")
     return 0
 
 

@@ -51,9 +51,23 @@ views_built = "build/flow/views"
 committed = "views/nqe.lef"
 built     = "$views_built/nqe.lef"
 
+# Timing models of functional mode, SS and FF
 [[rebuilt]]
-committed = "views/nqe_*.lib"
-built     = "$views_built/nqe_*.lib"
+committed = "views/nqe_slow.lib"
+built     = "$views_built/nqe_slow.lib"
+
+[[rebuilt]]
+committed = "views/nqe_fast.lib"
+built     = "$views_built/nqe_fast.lib"
+
+# Timing models of scan shift, SS and FF
+[[rebuilt]]
+committed = "views/nqe_shift_slow.lib"
+built     = "$views_built/nqe_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/nqe_shift_fast.lib"
+built     = "$views_built/nqe_shift_fast.lib"
 
 [[rebuilt]]
 committed = "views/nqe.sdc"

@@ -15,6 +15,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ---- On-chip variation ------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
+# A timing model of the block carries the block's own variation in its
+# arcs, so the common derate is not applied to them again.
+if {[llength [get_lib_cells -quiet */nqe]]} { set_timing_derate -early 1.0 -cell_delay [get_lib_cells */nqe] }
+if {[llength [get_lib_cells -quiet */nqe]]} { set_timing_derate -late  1.0 -cell_delay [get_lib_cells */nqe] }
 # The SRAM views exist only at the typical corner, so the macros carry
 # a further 10 percent on top of the common derate.
 # A timing model alone holds no SRAM, so these apply only with the netlist.

@@ -15,6 +15,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ---- On-chip variation ------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
+# A timing model of the block carries the block's own variation in its
+# arcs, so the common derate is not applied to them again.
+if {[llength [get_lib_cells -quiet */nqe]]} { set_timing_derate -early 1.0 -cell_delay [get_lib_cells */nqe] }
+if {[llength [get_lib_cells -quiet */nqe]]} { set_timing_derate -late  1.0 -cell_delay [get_lib_cells */nqe] }
 # The SRAM views exist only at the typical corner, so the macros carry
 # a further 10 percent on top of the common derate.
 # A timing model alone holds no SRAM, so these apply only with the netlist.
@@ -41,8 +45,8 @@ set_load 4 [all_outputs]
 # the late one to -max delays and the early one to -min, as the timer takes
 # a reference pin. Set nqe_corner to the corner before reading this file.
 set reference {
-    slow  {{u_builder.rr_above[15]$_SDFFE_PP0P_/CLK}      267.1   306.1}
-    fast  {{u_coalesce.msi_pending[191]$_SDFF_PP0_/CLK}   175.0   200.9}
+    slow  {{u_builder.csn[1088]$_DFF_P_/CLK}              259.3   304.3}
+    fast  {{u_builder.csn[4067]$_DFF_P_/CLK}              169.6   197.9}
 }
 if {![info exists nqe_corner] || ![dict exists $reference $nqe_corner]} {
     error "set nqe_corner to one of [dict keys $reference] before reading this file"
