@@ -12,10 +12,9 @@ nqe Placed Cells by Unit
 1. Picture
 ==========
 
-The picture shows the placed database of run R16's build folder
-(4_2_place.odb). Run R16 found every stage up to detailed routing up to
-date, so this is the placement that run R14 made with the flow files of
-commit 79c2818. Every standard cell is drawn at its placed outline in the
+The picture shows the placed database of run R22 (4_2_place.odb, after
+detailed placement and before the clock tree), the fresh-clone build of
+commit 7807dc1. Every standard cell is drawn at its placed outline in the
 colour of its unit. The seventeen SRAMs are boxes in a light tint of their
 owner's colour, named by their role in the Valladolid-NQE Queue Engine
 Datasheet (section 7). The bar under the die marks the pin groups of the
@@ -27,11 +26,11 @@ build/flow/7_final.odb when UNIT_MAP_DB is not given.
 
 ::
 
-   make unit-map UNIT_MAP_DB=/var/cache/nqe-r16/flow/4_2_place.odb \
-       UNIT_MAP_OUT=/tmp/unitmap/nqe_units.png \
-       UNIT_MAP_TITLE="nqe placed cells by unit, run R16 (4_2_place.odb)"
+   make unit-map UNIT_MAP_DB=build/flow/4_2_place.odb \
+       UNIT_MAP_OUT=/var/cache/nqe-img/nqe_units.png \
+       UNIT_MAP_TITLE="nqe cells by unit, run R22 placement"
 
-The dump took 5 s in one OpenROAD session at 2 threads and the drawing 4 s.
+The target took 5.7 s with OpenROAD at 2 threads, and 409 MB at peak.
 The PNG was then copied to runs/.
 
 2. Data flow
@@ -72,23 +71,24 @@ script assigns every other cell as follows:
 * Taps, end caps, tie cells, fill, and the buffers that carry a tie to a
   constant output bit are drawn light grey.
 
-The following table gives the number of cells in each class.
+The following table gives the number of cells in each class on run R22's
+placed database, 73,346 in all.
 
 ==========================  ==========
 Class                       Cells
 ==========================  ==========
-IU builder                  21,466
-Port registers              7,648
-Entry fetcher               7,430
-Arbiter                     7,010
-Coalescer                   5,161
-Queue state                 4,178
-Exchange binder             2,742
-Decoder                     2,032
-Completion writer           1,536
-IU parser                   525
-Top-level registers         76
-Buffers added by the flow   9,394
+IU builder                  22,132
+Port registers              7,769
+Entry fetcher               7,534
+Arbiter                     7,059
+Coalescer                   5,210
+Queue state                 4,210
+Exchange binder             2,784
+Decoder                     2,049
+Completion writer           1,566
+IU parser                   528
+Top-level registers         77
+Buffers added by the flow   8,861
 Taps, ties, fill            3,567
 ==========================  ==========
 
