@@ -169,3 +169,4 @@ include ci.mk
 include checks.mk
 include flow/backend.mk
 include flow/views.mk
+include eco/eco.mk
