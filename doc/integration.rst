@@ -224,25 +224,28 @@ through.
 7. Hand-off views
 =================
 
-The views below are built by ``make views`` from the final database, the
-timing views in one session for each corner. The LEF abstract, both
-Liberty models and both SDCs of run R22's final database are kept under
-views/ in the repository, and
+The views below are built by ``make views`` from the final database, each
+timing model in a session of its own. The LEF abstract, the four Liberty
+models and both SDCs of run R23 are kept under views/ in the repository, and
 sign-off's rebuilt check compares them with those just built.
 
 .. table:: Hand-off views
 
-   ========================  ================================================================
-   View                      Content
-   ========================  ================================================================
-   GDS                       block layout for chip assembly
-   LEF abstract              outline, pins with layer and position in the order of section 4,
-                             obstructions and power pins
-   Liberty, SS and FF        port timing to and from the port registers, and the clock pin
-   Netlist, SPEF             scan-stitched netlist and its extracted parasitics
-   SDC, func and shift       constraints of both modes, with the port budgets resolved
-   Clock report              insertion delay and skew for each SRAM and the port register group
-   ========================  ================================================================
+   ===========================  ================================================================
+   View                         Content
+   ===========================  ================================================================
+   GDS                          block layout for chip assembly
+   LEF abstract                 outline, pins with layer and position in the order of section 4,
+                                obstructions and power pins
+   ``nqe_slow.lib``,            functional mode at SS and FF: port timing to and from the port
+   ``nqe_fast.lib``             registers, and the clock pin
+   ``nqe_shift_slow.lib``,      scan shift at SS and FF, the same arcs at 100 MHz with the shift
+   ``nqe_shift_fast.lib``       budgets
+   Netlist, SPEF                scan-stitched netlist and its extracted parasitics
+   ``nqe.sdc``,                 constraints of functional mode and of scan shift, with the port
+   ``nqe_shift.sdc``            budgets resolved
+   Clock report                 insertion delay and skew for each SRAM and the port register group
+   ===========================  ================================================================
 
 The SRAMs are ASAP7 fakeram macros with typical-only timing views, derated by
 a further 10% at both corners. Internal timing on SRAM paths is therefore an
@@ -257,22 +260,56 @@ port arc ends or starts at a port register.
 
 Each Liberty model holds one cell, ``nqe``, with the 1,352 signal pins of the
 block and VDD and VSS as supply pins. An input that reaches a register has a
-setup and a hold constraint to ``clk``, and an output that a register drives
-has a clock-to-output table against load. The arcs leave out the delay of the
-clock port's driving cell, so the top level adds its own driver once. The
-211 pins without an arc are the unread ``frx_data`` bits and ``hrd_last``,
-the outputs tied low and ``scan_en``, which functional mode holds at 0.
+setup and a hold constraint to ``clk``. An output that a register drives has
+two clock-to-output arcs, a late one for setup and an early one for hold,
+each a table against load. The two models of a corner have the same arcs,
+because scan shift changes the period and the budgets but no path to or
+from a port. The 211 pins without an arc are the unread ``frx_data`` bits
+and ``hrd_last``, the outputs tied low and ``scan_en``, which both modes hold
+constant.
 
-The hand-off SDCs source nothing. The Tcl variable ``nqe_corner`` must be
-set to ``slow`` or ``fast`` before one is read. The budgets of section 5
-count from the clock at the register nearest the mean arrival, found at each
-corner as sign-off finds it. When the netlist is loaded, that register is the
-reference pin of every port delay. With a model alone, each delay carries the
-register's clock arrival after the ``clk`` port instead, the late arrival on
-``-max`` delays and the early one on ``-min``, as the timer takes a reference
-pin. The registers of functional mode are given below.
+A model is read with the hand-off SDC of its mode, and the Tcl variable
+``nqe_corner`` must be set to ``slow`` or ``fast`` before the SDC is read.
+Only one model of the block is loaded for each corner.
 
-.. table:: Reference registers, functional mode, run R22
+.. table:: Models and constraints
+
+   ============  ======  =======================  ==================
+   Mode          Corner  Model                    Constraints
+   ============  ======  =======================  ==================
+   Functional    SS      ``nqe_slow.lib``         ``nqe.sdc``
+   Functional    FF      ``nqe_fast.lib``         ``nqe.sdc``
+   Scan shift    SS      ``nqe_shift_slow.lib``   ``nqe_shift.sdc``
+   Scan shift    FF      ``nqe_shift_fast.lib``   ``nqe_shift.sdc``
+   ============  ======  =======================  ==================
+
+The arcs carry the block's own on-chip variation, so the top level must not
+derate them again. The hand-off SDCs set a derate of 1.0 on the cell
+``*/nqe`` after the common 0.95 and 1.05, and a top-level SDC must do the
+same after its own derates::
+
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells nqe_*/nqe]
+   set_timing_derate -late  1.0 -cell_delay [get_lib_cells nqe_*/nqe]
+
+The top level's derates still apply to its own cells and nets, including
+the driver of each input and the load of each output. The arcs leave out
+the delay of the clock port's driving cell, so the top level adds its own
+clock driver once.
+
+The two clock-to-output arcs of an output differ only in their tables and
+in an ``sdf_cond`` label (``late_arc`` and ``early_arc``), without which
+OpenSTA merges arcs between the same pins into the first. As for
+state-dependent arcs, the timer takes the later arc for setup and the earlier
+one for hold.
+
+The budgets of section 5 count from the clock at the register nearest the
+mean arrival, found at each corner as sign-off finds it. When the netlist is
+loaded, that register is the reference pin of every port delay. With a model
+alone, each delay carries the register's clock arrival after the ``clk`` port
+instead, the late arrival on ``-max`` delays and the early one on ``-min``,
+as the timer takes a reference pin. Both modes give the same registers.
+
+.. table:: Reference registers, run R23
 
    ======  ================================================  ==========  =========
    Corner  Register clock pin                                Early (ps)  Late (ps)
@@ -281,59 +318,114 @@ pin. The registers of functional mode are given below.
    FF      ``u_builder.csn[4067]$_DFF_P_/CLK``               169.6       197.9
    ======  ================================================  ==========  =========
 
-8.2 Agreement with sign-off
+8.2 Construction
+----------------
+
+Each model starts as the output of OpenSTA's ``write_timing_model`` in a
+session that holds the full netlist, the extracted parasitics of its corner
+and the hand-off SDC of its mode with the clock port undriven. That raw model
+reads more slack than sign-off at every port, for three causes.
+
+* write_timing_model sets the SDC's derates aside, so the constraints and the
+  clock-to-output tables carry no on-chip variation. The tool has no option
+  to keep them.
+* Each output gets one clock-to-output table, taken from the latest path.
+  With no variation in it, hold at the top reads the late path.
+* A session with a model alone has no reconvergence credit between the
+  launching register and the reference register.
+
+The first and third are margined, and the second is also fixed at its cause.
+Each port and check is read twice, by sign-off's reading of the netlist
+(section 8.3) and by the raw model under the hand-off SDC, and
+scripts/margin_model.py shifts each arc by the difference plus 0.1 ps. The
+setup and hold constraints of an input move by the setup and hold
+differences. Each output's table is copied into a late arc, shifted by the
+setup difference, and an early arc, shifted back by the hold difference. The
+constraints are scalars and the tables are linear in the shift, so the
+margined model reads sign-off's slack less 0.1 ps at the SDC's 4 fF load and
+BUFx4 input driver. The raw models read the differences below, which is
+also the margin of each arc.
+
+.. table:: Raw model slack less sign-off's, run R23
+
+   ======  ==============  ==============  ==============  ==============
+   Corner  Input setup     Input hold      Output setup    Output hold
+   ======  ==============  ==============  ==============  ==============
+   SS      +7.4 to +29.7   +27.2 to +37.5  +13.9 to +25.2  +38.6 to +62.1
+   FF      +6.4 to +17.0   +15.0 to +19.9  +8.5 to +13.4   +22.9 to +34.2
+   ======  ==============  ==============  ==============  ==============
+
+The shift models read the same differences as the functional ones. Each
+model's header gives its own ranges.
+
+The sessions that read the netlist for the views load the kit's sequential
+libraries as sign-off loads them, with the ``when`` condition taken off the
+clock gates' clock arcs. With the condition in place, a gate whose ``SE`` is
+held at 1 passes no clock edge in the timer, so in scan shift the registers
+behind every gate went untimed. Release 1.1's ``nqe_shift.sdc`` named other
+reference registers for that reason (``u_builder.rr_above[15]`` at SS and
+``u_coalesce.msi_pending[191]`` at FF).
+
+8.3 Agreement with sign-off
 ---------------------------
 
-``make views-compare`` times each corner twice in functional mode. One
-session reads the full netlist, the parasitics of the sign-off run and the
-sign-off SDC in the order that sign-off reads them. This session is the
-project's own, not the sign-off tool. The other session loads the model
-alone under a top level of its ports, with the hand-off SDC. The worst slack
-of each interface group on run R22's final database is given below, as
-model / sign-off in ps (``make views-compare``, at most 29.7 ps apart).
+``make views-compare`` times each mode and corner twice. One session reads
+the full netlist, the parasitics of the sign-off run and the sign-off SDC in
+the order that sign-off reads them, and takes the slack at every port. Its
+reading of every output equals the endpoint slack that the sign-off run
+lists for it within 0.01 ps, which the comparison checks. The other session
+loads each committed model alone under a top level of its ports, with the
+committed hand-off SDC. The comparison fails on any port where a model reads
+more slack than sign-off, on an interface group whose worst port reads more
+than 10 ps below sign-off's worst, and on a port, a line or a reading that
+is missing. It runs in ``make signoff`` after the sign-off run, and
+``make test-views-compare`` shows it failing on a model with one output's
+hold arc made 3 ps optimistic and on a reading with one port left out.
 
-.. table:: Port slack of the models and of sign-off, run R22
+Run R23 compared 9,120 port checks in the four models. None reads above
+sign-off, and none reads more than 0.1 ps below it. The worst port of each
+group is given below, as model / sign-off in ps.
 
-   =======================  ======  ===============  =============  ===============  ===============
-   Interface                Corner  Input setup      Input hold     Output setup     Output hold
-   =======================  ======  ===============  =============  ===============  ===============
-   Host read and write      SS      +78.2 / +48.5    +84.3 / +56.5  +344.5 / +348.7  +112.1 / +90.1
-   FC transmit and receive  SS      +145.2 / +127.1  +81.9 / +53.8  +414.6 / +420.2  +126.6 / +103.2
-   Doorbell and MSI-X       SS      +401.1 / +386.7  +98.2 / +70.1  +545.7 / +550.5  +122.2 / +102.5
-   Clock, reset and scan    SS      +465.0 / +457.1  +85.3 / +56.7  +505.9 / +512.5  +115.4 / +93.9
-   Host read and write      FF      +350.7 / +333.7  +33.1 / +16.9  +509.7 / +513.1  +54.9 / +42.2
-   FC transmit and receive  FF      +373.5 / +362.1  +29.1 / +13.3  +513.7 / +516.8  +64.3 / +50.8
-   Doorbell and MSI-X       FF      +559.4 / +550.0  +37.0 / +21.1  +632.4 / +635.5  +60.5 / +49.0
-   Clock, reset and scan    FF      +592.9 / +586.5  +32.4 / +16.2  +618.8 / +622.5  +56.6 / +45.7
-   =======================  ======  ===============  =============  ===============  ===============
+.. table:: Worst port slack of the models and of sign-off, run R23
 
-The session that writes each model has the full netlist with the clock port
-undriven. It reads sign-off's worst setup at SS (+10.4 ps) and worst hold at
-FF (+2.1 ps) on R22's database, as sign-off does. The groups agreed with
-sign-off within 2.6 ps in that session on run R16's database, which was not
-measured again since.
+   =======================  ======  ======  =================  =============  =================  ===============
+   Interface                Mode    Corner  Input setup        Input hold     Output setup       Output hold
+   =======================  ======  ======  =================  =============  =================  ===============
+   Host read and write      Func    SS      +48.4 / +48.5      +56.4 / +56.5  +348.6 / +348.7    +90.0 / +90.1
+   FC transmit and receive  Func    SS      +127.0 / +127.1    +53.7 / +53.8  +420.1 / +420.2    +103.1 / +103.2
+   Doorbell and MSI-X       Func    SS      +386.6 / +386.7    +70.0 / +70.1  +550.4 / +550.5    +102.4 / +102.5
+   Clock, reset and scan    Func    SS      +457.0 / +457.1    +56.6 / +56.7  +512.4 / +512.5    +93.8 / +93.9
+   Host read and write      Func    FF      +333.6 / +333.7    +16.8 / +16.9  +513.0 / +513.1    +42.1 / +42.2
+   FC transmit and receive  Func    FF      +362.0 / +362.1    +13.2 / +13.3  +516.7 / +516.8    +50.7 / +50.8
+   Doorbell and MSI-X       Func    FF      +549.9 / +550.0    +21.0 / +21.1  +635.4 / +635.5    +48.9 / +49.0
+   Clock, reset and scan    Func    FF      +586.4 / +586.5    +16.1 / +16.2  +622.4 / +622.5    +45.6 / +45.7
+   Host read and write      Shift   SS      +5342.4 / +5342.5  +56.4 / +56.5  +5642.6 / +5642.7  +90.0 / +90.1
+   FC transmit and receive  Shift   SS      +5481.0 / +5481.1  +53.7 / +53.8  +5774.1 / +5774.2  +103.1 / +103.2
+   Doorbell and MSI-X       Shift   SS      +5630.6 / +5630.7  +70.0 / +70.1  +5794.4 / +5794.5  +102.4 / +102.5
+   Clock, reset and scan    Shift   SS      +5701.0 / +5701.1  +56.6 / +56.7  +5756.4 / +5756.5  +93.8 / +93.9
+   Host read and write      Shift   FF      +5627.6 / +5627.7  +16.8 / +16.9  +5807.0 / +5807.1  +42.1 / +42.2
+   FC transmit and receive  Shift   FF      +5716.0 / +5716.1  +13.2 / +13.3  +5870.7 / +5870.8  +50.7 / +50.8
+   Doorbell and MSI-X       Shift   FF      +5793.9 / +5794.0  +21.0 / +21.1  +5879.4 / +5879.5  +48.9 / +49.0
+   Clock, reset and scan    Shift   FF      +5830.4 / +5830.5  +16.1 / +16.2  +5866.4 / +5866.5  +45.6 / +45.7
+   =======================  ======  ======  =================  =============  =================  ===============
 
-8.3 Limits
+Release 1.1's models read up to 29.7 ps above sign-off on inputs and up to
+23.4 ps above it on output hold.
+
+8.4 Limits
 ----------
 
-The models are less exact than the netlist, for the reasons below.
-
-* write_timing_model sets the SDC's derates aside, so the setup and hold
-  constraints carry no on-chip variation. Input slack read on a model is
-  6.4 to 29.7 ps above sign-off's (R22; R19: 9.5 to 29.6 ps).
-* Each clock-to-output arc has one table, taken from the latest path, so the
-  early derate at the top level acts on that path. Output hold read on a
-  model is 10.9 to 23.4 ps above sign-off's (R22).
-* A session with a model alone has no reconvergence credit between the
-  launching register and the reference register. Output setup read on a
-  model is 3.1 to 6.6 ps below sign-off's (R22).
-* The models are made in functional mode. Scan shift has no model, and
-  ``nqe_shift.sdc`` serves with the netlist.
+* The margins are measured at the hand-off SDC's input driver and 4 fF
+  load. At other loads an output's tables keep the tool's slope, which
+  carries no variation, with the margin measured at 4 fF. The input
+  constraints are scalars and do not follow the input slew.
+* The two clock-to-output arcs are told apart by their ``sdf_cond`` label
+  alone, without a ``when`` condition. OpenSTA keeps both, and a timer that
+  pairs every ``sdf_cond`` with a ``when`` may not.
+* ``scan_en`` has no arc in either model, because sign-off holds it by case
+  analysis in both modes. The switch between shift and capture is not timed.
 * The SRAM views are typical only, so sign-off figures on paths through an
   SRAM are estimates. No port arc passes an SRAM.
-
-Input and output hold must therefore be judged on the netlist and its
-parasitics, or with a margin of 31 ps on a model.
 
 9. Power
 ========

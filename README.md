@@ -8,28 +8,39 @@ completion entry to the host and raises MSI-X after per-queue coalescing. It
 is one flat ASAP7 block at 850 MHz with 17 SRAMs and all 1,352 pins on its
 long south edge.
 
-![Final nqe with fill, cell outlines (run R22)](runs/nqe_final.png)
+![Final layout of run R22: SRAMs, rows, pins, power straps and clock trunk](runs/nqe_final.png)
 
-The block is **signed off**. Run R22 built it with `make views` and `make
-signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 7807dc1 with an
-empty build folder, from synthesis to GDS, views and sign-off. The sign-off
-command gives **SIGNOFF PASS** (28 checks passed) on that run's final
-database, with setup +10.4 ps at SS, hold +2.1 ps at FF, no pin over the
-slew limit and static drop under 2%, and every one of the project's own
-scripts passes: the clock report finds every register within 350 ps of
-insertion at SS (latest 335.5 ps, port registers 330.6 ps) and every SRAM
-within limits. After the views were committed (9af5907) the sign-off ran
-again in the same clone with the same verdict, and `signoff run
---release` passed on the same database. Release 1.1 marks this state (see
-below).
+The picture shows run R22's final database (7_final.def) with its 17 SRAMs
+in blue, the standard-cell rows in light grey, the signal pins of the south
+edge in purple, the M9 and M8 power straps in tan and the clock trunk on M6
+and M7 in red above the lighter clock tree.
 
-![Placed cells by unit, SRAMs by role](runs/nqe_units.png)
+The block is **signed off**, and release 1.2 (commit a8a6bdb, tag `v1.2`)
+is its hand-off. Run R23 ran `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone of a8a6bdb with an empty build folder, from synthesis to GDS,
+the views, the whole sign-off run, the clock report, the own checks and the
+comparison of the timing models with sign-off. The sign-off command gives
+**SIGNOFF PASS** (28 checks passed) on that run's final database, with
+setup +10.4 ps at SS, hold +2.1 ps at FF, no pin over the slew limit and
+static drop under 2%, and every one of the project's own scripts passes:
+the clock report finds every register within 350 ps of insertion at SS
+(latest 335.5 ps, port registers 330.6 ps) and every SRAM within limits.
+The committed timing models of both modes read no port above sign-off's
+slack and at most 0.1 ps below it.
+
+![Placed cells of run R22 by unit, SRAMs by role](runs/nqe_units.png)
+
+The picture shows the placed cells of run R22 (4_2_place.odb, before the
+clock tree) coloured by unit, with the SRAMs named by their role and the
+pin groups of the south edge below the die.
 
 ## Targets and results
 
-Bench figures are from the whole sign-off run of R22 (bench, coverage and
-mutants; the RTL has not changed since a61811c). Layout figures are from
-run R22 (runs/r22_closing_run.rst, runs/runs.csv): clock tree and repair on
+Run R23 (release 1.2, fresh clone of a8a6bdb) repeated every stage of run
+R22 and wrote the same final database and the same runs/signoff.csv, so the
+figures below keep R22's name. Bench figures are from the whole sign-off
+run of R22 (bench, coverage and mutants; the RTL has not changed since
+a61811c). Layout figures are from run R22 (runs/r22_closing_run.rst, runs/runs.csv): clock tree and repair on
 placement parasitics, global route on its own parasitics, the rest on
 parasitics extracted from the routed database, all with 35 ps uncertainty,
 5% derates and 10% on the SRAMs. Figures that rest on the SRAMs'
@@ -72,13 +83,26 @@ The following table gives each target with its measured figure.
 | Static IR drop, VDD and VSS                | at most 3%     | 1.95%, 1.94%        | R22 sign-off ir      |
 | Power at TT, workload activity             |                | 76.8 mW             | R22 sign-off power   |
 | Cell area, routed                          |                | 14,804 um2          | R22 sign-off         |
-| Sign-off verdict                           | SIGNOFF PASS   | SIGNOFF PASS, 28 checks | R22 sign-off     |
+| Sign-off verdict                           | SIGNOFF PASS   | SIGNOFF PASS, 28 checks | R22, R23 sign-off |
+| Timing model ports above sign-off          | none           | 0 of 9,120, at most 0.1 ps below | R23 views-compare |
 
 The planned 48,000 cells were corrected to the first synthesis in the
 specification (section 11). The largest item is the per-queue command
 sequence number file of 8,192 flip-flops.
 
 ## Releases
+
+Release 1.2 is tagged `v1.2` (commit a8a6bdb). It changes the hand-off views
+and their documents only: rtl/, the flow's stages and the final database
+are those of release 1.1. Each timing model's arcs are shifted port by port
+by its slack less sign-off's, each output has an early and a late
+clock-to-output arc, and scan shift has models of its own at SS and FF
+(integration notes, section 8). Run R23 is `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of a8a6bdb with an empty build
+folder. It built every stage, the views and the comparison, and gave
+SIGNOFF PASS with 28 checks passed, `rebuilt` included, with the clock
+report, every own check and `make views-compare` with its bad cases
+passing (runs/r23_release_1_2.rst).
 
 Release 1.1 is tagged `v1.1` (commit eacc878). Its figures are those of run R22: a fresh
 clone of commit 7807dc1 built every stage (`make views`, then `make signoff
@@ -99,6 +123,20 @@ the clock report missed the insertion limit on late arrivals (port
 registers 361.4 ps, latest register 375.1 ps), so release 1.0 was not
 signed off.
 
+## Coalescing-time ECO (release 1.3, in progress)
+
+Release 1.3 is to be the first change that the signed-off block takes as an
+ECO: the coalescing time threshold counts in NVMe's unit of 100 us (84,992
+cycles at 850 MHz) instead of 1,024 cycles (ECO notice,
+doc/eco_coalesce.rst). The change is one patch, eco/coalesce.patch, of the
+RTL, testbench, reference model and documents. `make eco-copy` applies it
+to a copy under build/eco_coalesce/copy, so that the base and its documents
+stay those of release 1.2. The patched copy passes the reference model's 24
+tests (`make eco-model-tests`) and the bench's twelve runs (`make
+eco-bench`, sign-off configuration signoff/nqe_eco_coalesce.toml with its
+locked limits), and CI runs both. The ECO stage on the released database,
+the ECO's whole sign-off run and its views are not built yet.
+
 ## RTL freeze
 
 The RTL is frozen at commit a61811c, the last commit that changed rtl/, with
@@ -110,9 +148,11 @@ named in its commit.
 ## Closed and open
 
 The figures below come from run R22 (fresh clone of commit 7807dc1, sign-off
-rerun at 9af5907) unless another run is named. Later commits change
-documents and run records and add the `make clock-trace` report, which no
-stage of the chain uses.
+rerun at 9af5907), which run R23 (fresh clone of a8a6bdb, release 1.2)
+repeated exactly, unless another run is named. Commits after a8a6bdb change
+documents, run records and the layout pictures, and add the coalescing-time
+ECO's patch, its patched copy and its bench, which no stage of the chain
+uses.
 
 Closed:
 
@@ -128,10 +168,10 @@ Closed:
   make stages with hash stamps: synthesis, floorplan, grid, global placement
   with scan stitching, placement, clock tree, global route, detailed route,
   ECO, fill and GDS.
-- `make signoff` from a fresh clone (R22, commit 7807dc1): every stage, the
-  views, a whole sign-off run with SIGNOFF PASS (28 checks passed, rerun at
-  9af5907 with the committed views and no pending list), the clock report
-  and the own checks, all passing. Slack (setup and hold at every corner in
+- `make signoff` from a fresh clone (R23, commit a8a6bdb, release 1.2; R22,
+  commit 7807dc1): every stage, the views, a whole sign-off run with
+  SIGNOFF PASS (28 checks passed, rebuilt included), the clock report, the
+  own checks and the comparison of the models with sign-off, all passing. Slack (setup and hold at every corner in
   both modes), parasitics, electrical, clocks, structure, crossings, equiv,
   gatesim, power, ir, routing, drc, lvs, grid, placement, rtl, mutants,
   rebuilt and goals pass.
@@ -164,11 +204,18 @@ Closed:
   made on a fresh copy of the routed database, with every wire kept and
   checked (68 cells, setup -36.3 to +10.4 ps at SS, hold -4.8 to +2.1 ps at
   FF).
-- Hand-off views of R22's final database (`make views`, built by `make
-  signoff` before the sign-off run): LEF abstract, netlist, Liberty and SPEF
-  at SS and FF in a session each, GDS, and SDCs of both modes that source
-  nothing. The LEF abstract, both models and both SDCs are kept under
-  views/, and sign-off's rebuilt check passed on them.
+- Hand-off views (`make views`, built by `make signoff` before the sign-off
+  run): LEF abstract, netlist, SPEF at SS and FF, GDS, SDCs of both modes
+  that source nothing, and four Liberty models (functional mode and scan
+  shift at SS and FF), each in a session of its own. The LEF abstract, the
+  four models and both SDCs are kept under views/, and sign-off's rebuilt
+  check passed on them in run R23.
+- Timing models against sign-off (R23, `make views-compare`, run by `make
+  signoff`): 9,120 port checks in the four models, none above sign-off's
+  reading of the netlist and none more than 0.1 ps below it. The session
+  that reads the netlist equals the sign-off run's endpoint slack at every
+  output within 0.01 ps. The comparison rejects a model with one output's
+  hold arc made 3 ps optimistic and a reading with one port left out.
 - Own checks on R22's final database pass: four-state reset simulation,
   scan shift simulation (16 of 16 chains shift), cell mix (SLVT 11.6%,
   hold buffers 8.27%), outline (58.8% final utilization), the supply feed
@@ -181,8 +228,24 @@ Closed:
   minutes on 13 cores); later commits change only documents and run
   records.
 
-Open (no check misses; these are weaknesses, listed so that they are not
-lost):
+Open (no check of release 1.2 misses; these are weaknesses and work not
+done, listed so that they are not lost):
+
+- Release 1.3 (coalescing-time ECO) is not built. The patch, the patched
+  copy's bench and model tests and the ECO notice exist, but the ECO stage
+  on the released database (fill removed, cones copied, cells placed and
+  nets routed, fill and GDS again), the configuration's layout part
+  (`[frozen]` table, goals on cells added and removed and nets rerouted),
+  its whole sign-off run, its views and the integration notes for it are
+  not written. The patched bench took 301 s for its 48 gate-level runs on
+  the patched synthesized netlist (106 s for the release), and is expected
+  to take about 2,000 s on the final netlist (ECO notice, section 5).
+- The bench of the patched copy found two gaps in the datasheet that the
+  patch does not close. A completion is counted a few cycles after its
+  `hwr_` transfer, through the coalescer's posted FIFO, so a reset within
+  about 3 cycles of the transfer drops it (no outcome at the ports
+  changes). A settings packet for a queue that is not created is forwarded
+  to the coalescer, and section 5 does not say what it does.
 
 - Setup fell by 50.2 ps from global route (+13.9 ps) to the routed
   database (-36.3 ps) (R19: 38.7 ps). The flavour ECO closed it with 68
@@ -208,9 +271,14 @@ lost):
   the first pass and was stopped at 31.0 GB (R20, section 7), more than
   the whole-block route holds at that point (14.6 GB in R18). Late fixes
   are therefore limited to flavour swaps.
-- The timing models carry no on-chip variation in their setup and hold
-  constraints, and one clock-to-output table each (integration notes,
-  section 8).
+- The timing models are margined at the hand-off SDC's input driver and
+  4 fF load. At other loads an output's tables keep the slope of
+  write_timing_model, which carries no variation, and the input
+  constraints are scalars. The early and late clock-to-output arcs are
+  told apart by an `sdf_cond` label alone, which OpenSTA keeps and a timer
+  that pairs it with a `when` condition may not. `scan_en` has no arc in
+  either mode, since sign-off holds it in both (integration notes, section
+  8.4).
 - Two mutants survive the bench (sign-off mutants, 28 of 30 caught). A
   clock inverted at one CSN clock gate changes no port, since that word is
   never read and written in one cycle in functional operation. One FC
@@ -237,8 +305,8 @@ model` installs the Debian package `rumur`.
 | `make cts grt route eco finish`         | clock tree, global route, detailed route, ECO, fill, GDS |
 | `make eco-reroute`                      | optional rerouting ECO on the ECO database (not in the chain) |
 | `make signoff`                          | the whole chain, a whole sign-off run, the clock report and the own checks on the final database |
-| `make views`                            | LEF abstract, Liberty and SPEF at SS and FF, netlist, SDC |
-| `make views-compare`                    | port slack of each model beside sign-off's reading        |
+| `make views`                            | LEF abstract, netlist, SPEF, SDCs and the four Liberty models |
+| `make views-compare`                    | every port of the four models against sign-off's reading, with `make test-views-compare` for its bad cases |
 | `make ci-place`                         | lean flow through global placement with its checks       |
 | `make signoff-early`                    | early sign-off run on the placed database                |
 | `make own-checks`, `make selftests`     | own checks, and their bad cases                          |
@@ -248,6 +316,8 @@ model` installs the Debian package `rumur`.
 | `make ir-estimate`                      | static drop estimate on a placed database (not a check)  |
 | `make image`, `make route-image`        | picture of the placed or the final layout                |
 | `make unit-map`                         | placed cells coloured by unit, SRAMs named by role       |
+| `make eco-copy`                         | the release with the coalescing-time patch, under build/eco_coalesce/copy |
+| `make eco-bench`, `make eco-model-tests` | bench and reference model tests of the patched copy, and `make test-eco-copy` for a patch that no longer applies |
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Run R22 started from an empty build folder in
@@ -256,8 +326,8 @@ SIGNOFF_FLAGS=--record`, which recorded the figures in runs/signoff.csv.
 `signoff run --record` generates that file, and the sign-off check
 `record` compares against it. Every stage ran at 4 threads, the detailed
 router at its own 12. `make route-image` drew runs/nqe_final.png from R22's
-final database. `make unit-map` draws runs/nqe_units.png, from R14's
-placed database, whose global placement R22 repeats.
+final database, and `make unit-map` drew runs/nqe_units.png from R22's
+placed database.
 
 ## Test command
 
