@@ -222,11 +222,11 @@ Closed:
   points (27 and 30 points agree) and the clock report. Each own check has
   a bad case, and each rejected it in this run.
 - Continuous integration (`make ci`): reference model tests, bench with
-  coverage and mutants, the lean placement with its checks, the early
-  sign-off run and the own checks. A clean clone at eacc878 (tagged
-  `v1.1`) passed with an empty HOME (ci: 5 passed, 0 failed, about 14
-  minutes on 13 cores); later commits change only documents and run
-  records.
+  coverage and mutants, the patched copy's model tests and bench with the
+  bad case of the patch, the lean placement with its checks, the early
+  sign-off run and the own checks. A clean clone at 7c9770f passed with an
+  empty HOME (ci: 8 passed, 0 failed, about 14 minutes on 13 cores); the
+  commit after it changes only this file.
 
 Open (no check of release 1.2 misses; these are weaknesses and work not
 done, listed so that they are not lost):
