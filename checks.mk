@@ -113,10 +113,11 @@ selftest-outline:
 
 # The sign-off configuration holds a copy of the points that the pdn stage
 # writes for the bumps; the copy must match the grid that was built.
-SOURCES_CONFIG ?= signoff/nqe.toml
+SOURCES_CONFIG  ?= signoff/nqe.toml
+SOURCES_WRITTEN ?= $(FLOW_DIR)/3_pdn.sources.toml
 
 sources:
-	$(PYTHON) scripts/check_sources.py --written $(FLOW_DIR)/3_pdn.sources.toml --config $(SOURCES_CONFIG)
+	$(PYTHON) scripts/check_sources.py --written $(SOURCES_WRITTEN) --config $(SOURCES_CONFIG)
 
 selftest-sources:
 	$(call reject,sources,$(PYTHON) scripts/check_sources.py --written $(CASES)/sources_bad/sources.toml \

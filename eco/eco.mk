@@ -48,3 +48,125 @@ test-eco-copy:
 	@if $(MAKE) --no-print-directory ECO_PATCH=$(ECO_DIR)/bad.patch ECO_DIR=$(ECO_DIR)/bad eco-copy > $(ECO_DIR)/bad.log 2>&1; then \
 	    echo "test-eco-copy: the moved patch applied"; exit 1; fi
 	@echo "eco-copy rejects the moved patch: $$(grep -m1 -i 'hunk.*failed\|FAILED' $(ECO_DIR)/bad.log)"
+
+# ============================================================================
+# ECO stages on the base's final database
+# ============================================================================
+
+# The stages read the base's final database and write their own under
+# build/eco_coalesce/flow, so that the base stays signed off as released.
+# Each stage runs again when the content of its inputs changes.
+BASE_FLOW   ?= build/flow
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_THREADS := 4
+# Thread counts of the repair and of global routing, pinned as run; the
+# detailed router takes detail_threads from flow/detail_config.tcl.
+ECO_REPAIR_THREADS := 2
+ECO_ROUTE_THREADS  := 8
+ECO_FINAL   := $(ECO_FLOW)/7_final.odb
+
+define eco_stamp
+@mkdir -p $(ECO_FLOW)
+@{ sha256sum $(1); echo 'THREADS=$(ECO_THREADS) $(ECO_REPAIR_THREADS) $(ECO_ROUTE_THREADS) SDC=$(SDC_FILE)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: eco-logic eco-repair eco-route eco-final eco-timing
+
+# ---- Patched netlist, remade when the copy changes -----------------------------
+# Make runs again in the ECO's folder for synthesis and finish, where the
+# flow's own rules make this netlist.
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+$(ECO_FLOW)/1_synth.v: $(ECO_COPY)/design.json FORCE
+	@$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_COPY)/design.json
+endif
+
+# ---- Logic: cones, dead cells, placement and scan ----------------------------
+ECO_LOGIC_INPUTS := $(BASE_FLOW)/7_final.odb $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v \
+                    eco/eco_logic.py eco/netlist.py flow/open.tcl flow/config.tcl
+
+$(ECO_FLOW)/7_1_eco_logic.stamp: $(ECO_LOGIC_INPUTS) FORCE
+	$(call eco_stamp,$(ECO_LOGIC_INPUTS))
+$(ECO_FLOW)/7_1_eco_logic.odb: $(ECO_FLOW)/7_1_eco_logic.stamp
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_START=$(BASE_FLOW)/7_final.odb \
+	    ECO_SYNTH=$(ECO_FLOW)/1_synth.v ECO_BASE_SYNTH=$(BASE_FLOW)/1_synth.v ECO_OUT=$@.new \
+	    ECO_REPORT=$(ECO_FLOW)/7_1_eco_logic /usr/bin/time -f "eco: %e s, peak %M kB" \
+	    openroad -python -exit eco/eco_logic.py 2>&1 | tee $(ECO_FLOW)/7_1_eco_logic.log | grep -E "^eco:|Error|ERROR"
+	@test -s $@.new && mv -f $@.new $@
+
+eco-logic: $(ECO_FLOW)/7_1_eco_logic.odb
+eco-repair: $(ECO_FLOW)/7_2_eco_repair.odb
+
+# ---- Hold repair on the base's parasitics ----------------------------------------
+ECO_REPAIR_INPUTS := $(ECO_FLOW)/7_1_eco_logic.odb $(BASE_FLOW)/6_2_eco.spef eco/eco_repair.tcl \
+                     flow/corners.tcl flow/config.tcl flow/backend_config.tcl flow/slack.tcl $(SDC_FILE)
+
+$(ECO_FLOW)/7_2_eco_repair.stamp: $(ECO_FLOW)/7_1_eco_logic.odb FORCE
+	$(call eco_stamp,$(ECO_REPAIR_INPUTS))
+$(ECO_FLOW)/7_2_eco_repair.odb: $(ECO_FLOW)/7_2_eco_repair.stamp
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_REPAIR_THREADS) ECO_REPAIR_IN=$(ECO_FLOW)/7_1_eco_logic.odb \
+	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef ECO_REPAIR_NETS=$(ECO_FLOW)/7_1_eco_logic.nets \
+	    ECO_REPAIR_REPORT=$(ECO_FLOW)/7_2_eco_repair ECO_REPAIR_OUT=$@.new \
+	    openroad -no_init -exit eco/eco_repair.tcl 2>&1 | tee $(ECO_FLOW)/7_2_eco_repair.log \
+	    | grep -E "^eco_repair:|^slack:|Error|ERROR"
+	@test -s $@.new && mv -f $@.new $@
+
+# ---- Route of the changed nets -----------------------------------------------
+# The detailed router tiles the whole die even for a few nets, so this stage
+# needs the memory of a full route (38 GB at 12 threads) and runs alone.
+ECO_ROUTE_INPUTS := $(ECO_FLOW)/7_2_eco_repair.odb eco/eco_route.tcl flow/open.tcl flow/config.tcl \
+                    flow/backend_config.tcl flow/route_config.tcl flow/detail_config.tcl
+
+$(ECO_FLOW)/7_3_eco_route.stamp: $(ECO_FLOW)/7_2_eco_repair.odb FORCE
+	$(call eco_stamp,$(ECO_ROUTE_INPUTS))
+$(ECO_FLOW)/7_3_eco_route.odb: $(ECO_FLOW)/7_3_eco_route.stamp
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_IN=$(ECO_FLOW)/7_2_eco_repair.odb \
+	    ECO_ROUTE_NETS=$(ECO_FLOW)/7_2_eco_repair.nets ECO_ROUTE_OUT=$@.new ECO_ROUTE_REPORT=$(ECO_FLOW)/7_3_eco_route \
+	    /usr/bin/time -f "eco_route: %e s, peak %M kB" openroad -no_init -exit eco/eco_route.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/7_3_eco_route.log | grep -E "^eco_route:|DRT-0199|Error|ERROR"
+	@test -s $@.new && mv -f $@.new $@
+
+eco-route: $(ECO_FLOW)/7_3_eco_route.odb
+
+# ---- Extracted timing of the routed ECO --------------------------------------
+$(ECO_FLOW)/7_3_eco_route.timing: $(ECO_FLOW)/7_3_eco_route.odb eco/eco_timing.tcl flow/slack.tcl
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_TIMING_DB=$(ECO_FLOW)/7_3_eco_route.odb \
+	    ECO_TIMING_REPORT=$(ECO_FLOW)/7_3_eco_route openroad -no_init -exit eco/eco_timing.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/7_3_eco_route_timing.log | grep -E "^(eco|slack|clock):|Error|ERROR"
+	@grep -E "^(eco|slack|clock):" $(ECO_FLOW)/7_3_eco_route_timing.log > $@
+
+eco-timing: $(ECO_FLOW)/7_3_eco_route.timing
+
+# ---- Fill, final views and GDS -------------------------------------------------
+# The base's finish stage and GDS rule, run in the ECO's folder.
+ECO_ROUTED := 7_3_eco_route
+eco-final: $(ECO_FLOW)/$(ECO_ROUTED).odb
+	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) ROUTED_DB=$(ECO_ROUTED) \
+	    DESIGN_JSON=$(ECO_COPY)/design.json $(ECO_FLOW)/7_final.gds
+
+# ============================================================================
+# ECO sign-off
+# ============================================================================
+
+# The ECO's own sign-off configuration, with the clock report, the own checks
+# and the model comparison run on the ECO database as make signoff runs them
+# on the base. The scan shift simulation takes the chain list that the logic
+# stage traced, and the four-state reset simulation the patched RTL.
+ECO_SIGNOFF := build/signoff/eco_coalesce
+ECO_CHECKS  := $(ECO_DIR)/checks
+ECO_VARS    := FLOW_DIR=$(ECO_FLOW) ROUTED_DB=$(ECO_ROUTED) DESIGN_JSON=$(ECO_COPY)/design.json CHECKS_DIR=$(ECO_CHECKS) \
+               SCAN_CHAIN_LIST=$(ECO_FLOW)/7_1_eco_logic.chains FLOORPLAN_SUMMARY=$(BASE_FLOW)/2_floorplan.json \
+               SOURCES_CONFIG=signoff/nqe_eco_coalesce.toml SOURCES_WRITTEN=$(BASE_FLOW)/3_pdn.sources.toml \
+               SIGNOFF_FULL=$(ECO_SIGNOFF) COMPARE_MODELS=eco/views
+
+.PHONY: eco-views eco-signoff
+eco-views: eco-final
+	@$(MAKE) --no-print-directory $(ECO_VARS) views
+
+eco-signoff: eco-views
+	@status=0; signoff run signoff/nqe_eco_coalesce.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
+	    $(MAKE) --no-print-directory $(ECO_VARS) clock-report || status=1; \
+	    $(MAKE) --no-print-directory -k $(ECO_VARS) CHECK_ODB=$(ECO_FINAL) own-checks selftests || status=1; \
+	    $(MAKE) --no-print-directory $(ECO_VARS) views-compare || status=1; \
+	    $(MAKE) --no-print-directory $(ECO_VARS) test-views-compare || status=1; \
+	    exit $$status
