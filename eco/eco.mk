@@ -114,7 +114,7 @@ $(ECO_FLOW)/7_2_eco_repair.odb: $(ECO_FLOW)/7_2_eco_repair.stamp
 # ---- Route of the changed nets -----------------------------------------------
 # The detailed router tiles the whole die even for a few nets, so this stage
 # needs the memory of a full route (38 GB at 12 threads) and runs alone.
-ECO_ROUTE_INPUTS := $(ECO_FLOW)/7_2_eco_repair.odb eco/eco_route.tcl flow/open.tcl flow/config.tcl \
+ECO_ROUTE_INPUTS := $(ECO_FLOW)/7_2_eco_repair.odb eco/eco_route.tcl eco/wire_changes.py flow/open.tcl flow/config.tcl \
                     flow/backend_config.tcl flow/route_config.tcl flow/detail_config.tcl
 
 $(ECO_FLOW)/7_3_eco_route.stamp: $(ECO_FLOW)/7_2_eco_repair.odb FORCE
@@ -124,6 +124,9 @@ $(ECO_FLOW)/7_3_eco_route.odb: $(ECO_FLOW)/7_3_eco_route.stamp
 	    ECO_ROUTE_NETS=$(ECO_FLOW)/7_2_eco_repair.nets ECO_ROUTE_OUT=$@.new ECO_ROUTE_REPORT=$(ECO_FLOW)/7_3_eco_route \
 	    /usr/bin/time -f "eco_route: %e s, peak %M kB" openroad -no_init -exit eco/eco_route.tcl 2>&1 \
 	    | tee $(ECO_FLOW)/7_3_eco_route.log | grep -E "^eco_route:|DRT-0199|Error|ERROR"
+	WIRES_BEFORE=$(BASE_FLOW)/7_final.odb WIRES_AFTER=$@.new WIRES_LISTED=$(ECO_FLOW)/7_2_eco_repair.nets \
+	    WIRES_REPORT=$(ECO_FLOW)/7_3_eco_route.wires openroad -python -no_init -exit eco/wire_changes.py 2>&1 \
+	    | grep -E "^wire_changes:|Error|ERROR"
 	@test -s $@.new && mv -f $@.new $@
 
 eco-route: $(ECO_FLOW)/7_3_eco_route.odb
@@ -167,6 +170,20 @@ eco-signoff: eco-views
 	@status=0; signoff run signoff/nqe_eco_coalesce.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) clock-report || status=1; \
 	    $(MAKE) --no-print-directory -k $(ECO_VARS) CHECK_ODB=$(ECO_FINAL) own-checks selftests || status=1; \
+	    $(MAKE) --no-print-directory test-eco-logic || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) views-compare || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) test-views-compare || status=1; \
 	    exit $$status
+
+# Bad case of the logic stage: one reconnected pin goes back to its old net,
+# and the stage's simulation check must stop it.
+.PHONY: test-eco-logic
+test-eco-logic: $(ECO_FLOW)/7_1_eco_logic.odb
+	@mkdir -p $(ECO_DIR)/bad_point
+	@if ECO_BAD_POINT=1 FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_START=$(BASE_FLOW)/7_final.odb \
+	    ECO_SYNTH=$(ECO_FLOW)/1_synth.v ECO_BASE_SYNTH=$(BASE_FLOW)/1_synth.v ECO_OUT=$(ECO_DIR)/bad_point/eco.odb \
+	    ECO_REPORT=$(ECO_DIR)/bad_point/7_1_eco_logic openroad -python -exit eco/eco_logic.py \
+	    > $(ECO_DIR)/bad_point/log 2>&1; then echo "eco_logic passed the moved pin"; exit 1; fi
+	@grep -q "^eco: patched: [0-9]* endpoints differ from the patched netlist" $(ECO_DIR)/bad_point/log \
+	    || { tail -5 $(ECO_DIR)/bad_point/log; exit 1; }
+	@echo "eco_logic rejects the moved pin: $$(grep -m1 'endpoints differ' $(ECO_DIR)/bad_point/log)"

@@ -31,24 +31,19 @@ foreach name $listed {
     dict set changed $name 1
 }
 
-# A net's state is its pins and its wire's encoding, which tells a rerouted
-# wire from a kept one.
-proc net_states {} {
-    set states [dict create]
+# Nets of two or more pins without a wire. The router would route an
+# unlisted one silently.
+proc unwired_nets {} {
+    set found {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set pins [lsort [concat [lmap iterm [$net getITerms] { $iterm getName }] \
-            [lmap bterm [$net getBTerms] { $bterm getName }]]]
-        set wire [$net getWire]
-        set size [expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count] [$wire getLength]]}]
-        dict set states [$net getName] [list [expr {$wire ne "NULL"}] $pins $size]
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend found [$net getName] }
     }
-    return $states
+    return $found
 }
-set nets_before [net_states]
 set unwired {}
-dict for {name state} $nets_before {
-    if {![lindex $state 0] && [llength [lindex $state 1]] > 1 && ![dict exists $changed $name]} { lappend unwired $name }
+foreach name [unwired_nets] {
+    if {![dict exists $changed $name]} { lappend unwired $name }
 }
 if {[llength $unwired]} { error "eco_route: [llength $unwired] unlisted nets have no wire, such as [lindex $unwired 0]" }
 
@@ -85,22 +80,10 @@ set markers [expr {[file exists $reports.drc] ? [llength [regexp -all -inline -l
 puts "eco_route: $markers router violations"
 
 # ---- Routed nets ------------------------------------------------------------
-set open_nets {}
-set moved {}
-dict for {name state} [net_states] {
-    if {[llength [lindex $state 1]] < 2} continue
-    if {![lindex $state 0]} {
-        lappend open_nets $name
-    } elseif {![dict exists $changed $name] && [dict exists $nets_before $name]
-              && [dict get $nets_before $name] ne $state} {
-        lappend moved $name
-    }
-}
-set channel [open $reports.moved w]
-foreach name $moved { puts $channel $name }
-close $channel
+# The router writes every wire back, so wire_changes.py compares shapes to
+# find the kept nets that it moved.
+set open_nets [unwired_nets]
 foreach name $open_nets { puts "eco_route: net $name is not routed" }
-puts "eco_route: [dict size $changed] changed nets routed, [llength $moved] kept nets moved by the router's repair"
 regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak_kb
 puts [format "eco_route: peak memory %.1f GB, %.1f min on %d threads" [expr {$peak_kb / 1048576.0}] \
     [expr {([clock seconds] - $started) / 60.0}] $detail_threads]
