@@ -83,7 +83,7 @@ endif
 
 # ---- Logic: cones, dead cells, placement and scan ----------------------------
 ECO_LOGIC_INPUTS := $(BASE_FLOW)/7_final.odb $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v \
-                    eco/eco_logic.py eco/netlist.py flow/open.tcl flow/config.tcl
+                    eco/eco_logic.py eco/netlist.py eco/sites.py flow/open.tcl flow/config.tcl
 
 $(ECO_FLOW)/7_1_eco_logic.stamp: $(ECO_LOGIC_INPUTS) FORCE
 	$(call eco_stamp,$(ECO_LOGIC_INPUTS))
@@ -98,7 +98,7 @@ eco-logic: $(ECO_FLOW)/7_1_eco_logic.odb
 eco-repair: $(ECO_FLOW)/7_2_eco_repair.odb
 
 # ---- Hold repair on the base's parasitics ----------------------------------------
-ECO_REPAIR_INPUTS := $(ECO_FLOW)/7_1_eco_logic.odb $(BASE_FLOW)/6_2_eco.spef eco/eco_repair.tcl \
+ECO_REPAIR_INPUTS := $(ECO_FLOW)/7_1_eco_logic.odb $(BASE_FLOW)/6_2_eco.spef eco/eco_repair.tcl eco/eco_repair.py eco/sites.py \
                      flow/corners.tcl flow/config.tcl flow/backend_config.tcl flow/slack.tcl $(SDC_FILE)
 
 $(ECO_FLOW)/7_2_eco_repair.stamp: $(ECO_FLOW)/7_1_eco_logic.odb FORCE
@@ -107,7 +107,7 @@ $(ECO_FLOW)/7_2_eco_repair.odb: $(ECO_FLOW)/7_2_eco_repair.stamp
 	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_REPAIR_THREADS) ECO_REPAIR_IN=$(ECO_FLOW)/7_1_eco_logic.odb \
 	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef ECO_REPAIR_NETS=$(ECO_FLOW)/7_1_eco_logic.nets \
 	    ECO_REPAIR_REPORT=$(ECO_FLOW)/7_2_eco_repair ECO_REPAIR_OUT=$@.new \
-	    openroad -no_init -exit eco/eco_repair.tcl 2>&1 | tee $(ECO_FLOW)/7_2_eco_repair.log \
+	    openroad -python -exit eco/eco_repair.py 2>&1 | tee $(ECO_FLOW)/7_2_eco_repair.log \
 	    | grep -E "^eco_repair:|^slack:|Error|ERROR"
 	@test -s $@.new && mv -f $@.new $@
 

@@ -20,6 +20,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist  # noqa: E402
+import sites  # noqa: E402
 
 started = time.time()
 start_db = os.environ["ECO_START"]
@@ -715,10 +716,9 @@ def neighbours(inst):
 # Placement
 # ============================================================================
 
-# Each new cell starts at the centre of the placed cells that it connects to,
-# new cells nearest to placed logic first, and only new cells may move in
-# legalization.
-held = [inst for inst in block.getInsts() if inst.getPlacementStatus() in ("PLACED", "FIRM")]
+# Each new cell aims at the centre of the placed cells that it connects to,
+# new cells nearest to placed logic first, and takes the nearest free site
+# that the kept wires leave clear (sites.py).
 pending = list(new_insts)
 for _ in range(len(pending) + 1):
     if not pending:
@@ -735,14 +735,19 @@ for _ in range(len(pending) + 1):
     if len(waiting) == len(pending):
         fail(f"{len(waiting)} new cells have no placed neighbour")
     pending = waiting
-for inst in held:
-    inst.setPlacementStatus("FIRM")
-design.evalTclString("detailed_placement -max_displacement {40 10}")
-for inst in held:
-    inst.setPlacementStatus("PLACED")
+targets = [(inst, *location(inst)) for inst in new_insts]
+reach = 30 * block.getDbUnitsPerMicron()
+region = (min(t[1] for t in targets) - 2 * reach, min(t[2] for t in targets) - 2 * reach,
+          max(t[1] for t in targets) + 2 * reach, max(t[2] for t in targets) + 2 * reach)
+rerouted = {n.getName() for n in new_nets} | old_nets
+kept = sites.KeptShapes(block, rerouted, region)
+placed_report = sites.place(block, targets, kept, reach)
 design.evalTclString("check_placement")
-moved = [inst.getName() for inst in held if inst.getPlacementStatus() != "PLACED"]
-print(f"eco: new cells placed and legalized ({time.time() - started:.0f} s)")
+Path(f"{report}.placement").write_text("".join(f"{name} {distance / block.getDbUnitsPerMicron():.2f} um "
+                                               f"{crossing} crossings\n" for name, distance, crossing in placed_report))
+print(f"eco: new cells placed on sites clear of kept M1, V1 and M2 wires, at most "
+      f"{max(d for _, d, _ in placed_report) / block.getDbUnitsPerMicron():.1f} um from their targets, "
+      f"{sum(c for _, _, c in placed_report)} kept M2 crossings over their pins ({time.time() - started:.0f} s)")
 
 
 # ============================================================================

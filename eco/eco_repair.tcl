@@ -18,7 +18,6 @@ set_wire_rc -clock -layer M5
 source flow/slack.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set reports $::env(ECO_REPAIR_REPORT)
 
 foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_BASE_SPEF) }
 report_slack "eco, before repair"
@@ -32,43 +31,9 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 1
 set_dont_use $hold_delay_cells
 report_slack "eco, hold repaired"
 
-# ---- Legalization -----------------------------------------------------------
-# Only the new buffers move.
+# ---- New buffers ------------------------------------------------------------
+# eco_repair.py places them clear of the kept wires.
 set added {}
-set held {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-    }
+    if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
 }
-detailed_placement -max_displacement {40 10}
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement
-
-# ---- Changed nets -----------------------------------------------------------
-set changed [dict create]
-foreach line [split [read [set channel [open $::env(ECO_REPAIR_NETS)]]] "\n"] {
-    if {[string trim $line] ne ""} { dict set changed [string trim $line] 1 }
-}
-close $channel
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
-    }
-}
-set channel [open $reports.nets w]
-foreach name [lsort [dict keys $changed]] {
-    puts $channel $name
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-close $channel
-set channel [open $reports.cells w]
-foreach inst $added { puts $channel "added [$inst getName] [[$inst getMaster] getName]" }
-close $channel
-puts "eco_repair: [llength $added] hold buffers added, [dict size $changed] nets to route"
-write_db $::env(ECO_REPAIR_OUT)

@@ -1,0 +1,54 @@
+# ============================================================================
+# eco_repair.py : hold repair of the ECO, buffers placed clear of wires
+# ============================================================================
+
+import os
+import sys
+from pathlib import Path
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import sites  # noqa: E402
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source eco/eco_repair.tcl")
+block = design.getBlock()
+report = os.environ["ECO_REPAIR_REPORT"]
+
+# ---- Placement --------------------------------------------------------------
+added = [block.findInst(name) for name in design.evalTclString("join $added \\n").split("\n") if name]
+changed = {line.strip() for line in open(os.environ["ECO_REPAIR_NETS"]) if line.strip()}
+for inst in added:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and not net.isSpecial():
+            changed.add(net.getName())
+if added:
+    reach = 30 * block.getDbUnitsPerMicron()
+    targets = []
+    for inst in added:
+        box = inst.getBBox()
+        targets.append((inst, (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    region = (min(t[1] for t in targets) - 2 * reach, min(t[2] for t in targets) - 2 * reach,
+              max(t[1] for t in targets) + 2 * reach, max(t[2] for t in targets) + 2 * reach)
+    placed = sites.place(block, targets, sites.KeptShapes(block, changed, region), reach)
+    for name, distance, crossing in placed:
+        print(f"eco_repair: {name} placed {distance / block.getDbUnitsPerMicron():.2f} um from the resizer's site, "
+              f"{crossing} kept M2 crossings over its pins")
+design.evalTclString("check_placement")
+
+# ---- Changed nets -----------------------------------------------------------
+with open(f"{report}.nets", "w") as listing:
+    for name in sorted(changed):
+        listing.write(f"{name}\n")
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+with open(f"{report}.cells", "w") as listing:
+    for inst in added:
+        listing.write(f"added {inst.getName()} {inst.getMaster().getName()}\n")
+print(f"eco_repair: {len(added)} hold buffers added, {len(changed)} nets to route")
+design.evalTclString(f"write_db {os.environ['ECO_REPAIR_OUT']}")
