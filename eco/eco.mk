@@ -140,9 +140,53 @@ $(ECO_FLOW)/7_3_eco_route.timing: $(ECO_FLOW)/7_3_eco_route.odb eco/eco_timing.t
 
 eco-timing: $(ECO_FLOW)/7_3_eco_route.timing
 
+# ---- Setup and slew repair on the routed ECO's parasitics -------------------------
+# The new cells sit where the kept wires leave room, some of them far from
+# their logic, so their long nets are repaired on extracted parasitics and
+# routed once more.
+ECO_SETUP_INPUTS := $(ECO_FLOW)/7_3_eco_route.odb $(ECO_FLOW)/7_3_eco_route.timing eco/eco_setup.tcl \
+                    eco/eco_repair.py eco/sites.py flow/corners.tcl flow/config.tcl flow/backend_config.tcl \
+                    flow/route_config.tcl flow/slack.tcl $(SDC_FILE)
+
+$(ECO_FLOW)/7_4_eco_setup.stamp: $(ECO_FLOW)/7_3_eco_route.timing FORCE
+	$(call eco_stamp,$(ECO_SETUP_INPUTS))
+$(ECO_FLOW)/7_4_eco_setup.odb: $(ECO_FLOW)/7_4_eco_setup.stamp
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_REPAIR_THREADS) ECO_REPAIR_TCL=eco/eco_setup.tcl ECO_REPAIR_REACH_UM=60 \
+	    ECO_REPAIR_IN=$(ECO_FLOW)/7_3_eco_route.odb ECO_BASE_SPEF=$(ECO_FLOW)/7_3_eco_route.spef \
+	    ECO_REPAIR_REPORT=$(ECO_FLOW)/7_4_eco_setup ECO_REPAIR_OUT=$@.new \
+	    openroad -python -exit eco/eco_repair.py 2>&1 | tee $(ECO_FLOW)/7_4_eco_setup.log \
+	    | grep -E "^eco_setup:|^eco_repair:.*route|^slack:|Error|ERROR"
+	@test -s $@.new && mv -f $@.new $@
+
+ECO_ROUTE2_INPUTS := $(ECO_FLOW)/7_4_eco_setup.odb eco/eco_route.tcl eco/wire_changes.py flow/open.tcl \
+                     flow/config.tcl flow/backend_config.tcl flow/route_config.tcl flow/detail_config.tcl
+
+$(ECO_FLOW)/7_5_eco_route.stamp: $(ECO_FLOW)/7_4_eco_setup.odb FORCE
+	$(call eco_stamp,$(ECO_ROUTE2_INPUTS))
+$(ECO_FLOW)/7_5_eco_route.odb: $(ECO_FLOW)/7_5_eco_route.stamp
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_IN=$(ECO_FLOW)/7_4_eco_setup.odb \
+	    ECO_ROUTE_NETS=$(ECO_FLOW)/7_4_eco_setup.nets ECO_ROUTE_OUT=$@.new ECO_ROUTE_REPORT=$(ECO_FLOW)/7_5_eco_route \
+	    /usr/bin/time -f "eco_route: %e s, peak %M kB" openroad -no_init -exit eco/eco_route.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/7_5_eco_route.log | grep -E "^eco_route:|DRT-0199|Error|ERROR"
+	cat $(ECO_FLOW)/7_2_eco_repair.nets $(ECO_FLOW)/7_4_eco_setup.nets | sort -u > $(ECO_FLOW)/7_5_eco_route.listed
+	WIRES_BEFORE=$(BASE_FLOW)/7_final.odb WIRES_AFTER=$@.new WIRES_LISTED=$(ECO_FLOW)/7_5_eco_route.listed \
+	    WIRES_REPORT=$(ECO_FLOW)/7_5_eco_route.wires openroad -python -no_init -exit eco/wire_changes.py 2>&1 \
+	    | grep -E "^wire_changes:|Error|ERROR"
+	@test -s $@.new && mv -f $@.new $@
+
+$(ECO_FLOW)/7_5_eco_route.timing: $(ECO_FLOW)/7_5_eco_route.odb eco/eco_timing.tcl flow/slack.tcl
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_TIMING_DB=$(ECO_FLOW)/7_5_eco_route.odb \
+	    ECO_TIMING_REPORT=$(ECO_FLOW)/7_5_eco_route openroad -no_init -exit eco/eco_timing.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/7_5_eco_route_timing.log | grep -E "^(eco|slack|clock):|Error|ERROR"
+	@grep -E "^(eco|slack|clock):" $(ECO_FLOW)/7_5_eco_route_timing.log > $@
+
+.PHONY: eco-setup eco-route2
+eco-setup: $(ECO_FLOW)/7_4_eco_setup.odb
+eco-route2: $(ECO_FLOW)/7_5_eco_route.timing
+
 # ---- Fill, final views and GDS -------------------------------------------------
 # The base's finish stage and GDS rule, run in the ECO's folder.
-ECO_ROUTED := 7_3_eco_route
+ECO_ROUTED := 7_5_eco_route
 eco-final: $(ECO_FLOW)/$(ECO_ROUTED).odb
 	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) ROUTED_DB=$(ECO_ROUTED) \
 	    DESIGN_JSON=$(ECO_COPY)/design.json $(ECO_FLOW)/7_final.gds
@@ -162,7 +206,14 @@ ECO_VARS    := FLOW_DIR=$(ECO_FLOW) ROUTED_DB=$(ECO_ROUTED) DESIGN_JSON=$(ECO_CO
                SOURCES_CONFIG=signoff/nqe_eco_coalesce.toml SOURCES_WRITTEN=$(BASE_FLOW)/3_pdn.sources.toml \
                SIGNOFF_FULL=$(ECO_SIGNOFF) COMPARE_MODELS=eco/views
 
-.PHONY: eco-views eco-signoff
+.PHONY: eco-views eco-signoff eco-checks
+
+# The clock report and the own checks on the ECO database, without sign-off.
+eco-checks: eco-final
+	@status=0; $(MAKE) --no-print-directory $(ECO_VARS) clock-report || status=1; \
+	    $(MAKE) --no-print-directory -k $(ECO_VARS) CHECK_ODB=$(ECO_FINAL) own-checks || status=1; \
+	    exit $$status
+
 eco-views: eco-final
 	@$(MAKE) --no-print-directory $(ECO_VARS) views
 

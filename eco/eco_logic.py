@@ -52,6 +52,17 @@ design.evalTclString("remove_fillers")
 print(f"eco: {fillers} fill cells removed ({time.time() - started:.0f} s)")
 
 
+# A net needs a new route when its pins change, which a new cell's input on
+# a kept net does as much as a moved load.
+def net_pins():
+    return {net.getName(): sorted([i.getInst().getName() + "/" + i.getMTerm().getName() for i in net.getITerms()]
+                                  + [b.getName() for b in net.getBTerms()])
+            for net in block.getNets() if not net.isSpecial()}
+
+
+pins_before = net_pins()
+
+
 # ============================================================================
 # Cell functions
 # ============================================================================
@@ -850,8 +861,8 @@ print(f"eco: {chain_count} chains traced, {sum(int(l.split()[2]) for l in chain_
 # Changed nets
 # ============================================================================
 
-changed_nets = sorted({n.getName() for n in new_nets if n.getITerms() or n.getBTerms()}
-                      | {n for n in old_nets if block.findNet(n) is not None})
+pins_after = net_pins()
+changed_nets = sorted(name for name, pins in pins_after.items() if pins_before.get(name) != pins)
 Path(f"{report}.nets").write_text("".join(f"{name}\n" for name in changed_nets))
 for name in changed_nets:
     net = block.findNet(name)

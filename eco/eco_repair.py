@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.py : hold repair of the ECO, buffers placed clear of wires
+# eco_repair.py : ECO repair, changed cells placed clear of wires
 # ============================================================================
 
 import os
@@ -14,20 +14,22 @@ import sites  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
-design.evalTclString("source eco/eco_repair.tcl")
+design.evalTclString(f"source {os.environ.get('ECO_REPAIR_TCL', 'eco/eco_repair.tcl')}")
 block = design.getBlock()
 report = os.environ["ECO_REPAIR_REPORT"]
 
 # ---- Placement --------------------------------------------------------------
 added = [block.findInst(name) for name in design.evalTclString("join $added \\n").split("\n") if name]
-changed = {line.strip() for line in open(os.environ["ECO_REPAIR_NETS"]) if line.strip()}
+changed = set()
+if os.environ.get("ECO_REPAIR_NETS"):
+    changed = {line.strip() for line in open(os.environ["ECO_REPAIR_NETS"]) if line.strip()}
 for inst in added:
     for iterm in inst.getITerms():
         net = iterm.getNet()
         if net is not None and not net.isSpecial():
             changed.add(net.getName())
 if added:
-    reach = 30 * block.getDbUnitsPerMicron()
+    reach = int(os.environ.get("ECO_REPAIR_REACH_UM", "30")) * block.getDbUnitsPerMicron()
     targets = []
     for inst in added:
         box = inst.getBBox()
@@ -36,7 +38,7 @@ if added:
               max(t[1] for t in targets) + 2 * reach, max(t[2] for t in targets) + 2 * reach)
     placed = sites.place(block, targets, sites.KeptShapes(block, changed, region), reach)
     for name, distance, crossing in placed:
-        print(f"eco_repair: {name} placed {distance / block.getDbUnitsPerMicron():.2f} um from the resizer's site, "
+        print(f"eco_repair: {name} placed {distance / block.getDbUnitsPerMicron():.2f} um from its site, "
               f"{crossing} kept M2 crossings over its pins")
 design.evalTclString("check_placement")
 
@@ -49,6 +51,6 @@ with open(f"{report}.nets", "w") as listing:
             odb.dbWire_destroy(net.getWire())
 with open(f"{report}.cells", "w") as listing:
     for inst in added:
-        listing.write(f"added {inst.getName()} {inst.getMaster().getName()}\n")
-print(f"eco_repair: {len(added)} hold buffers added, {len(changed)} nets to route")
+        listing.write(f"changed {inst.getName()} {inst.getMaster().getName()}\n")
+print(f"eco_repair: {len(added)} cells added or resized, {len(changed)} nets to route")
 design.evalTclString(f"write_db {os.environ['ECO_REPAIR_OUT']}")

@@ -48,14 +48,14 @@ gds   = "build/eco_coalesce/flow/7_final.gds"
 
 # ---- Frozen layout ----------------------------------------------------------
 
-# The ECO starts from release 1.2's final database. Fill is removed and
-# placed again around the new cells, and the cells named below are dead
-# logic that the patch leaves without loads.
+# The ECO starts from release 1.2's final database. The cells named below
+# are dead logic that the patch leaves without loads. Fill is removed and
+# placed again, and the placement check does not count it.
 [frozen]
 start  = "build/flow/7_final.odb"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "_093897_", "_093896_", "_093883_", "place11271"]
-reason = "fill is placed again after the ECO; _093883_, _093896_, _093897_ and place11271 drove only the coalescer's old write enable and are removed as dead logic"
+except = ["_093897_", "_093896_", "_093883_", "place11271"]
+reason = "_093883_, _093896_, _093897_ and place11271 drove only the coalescer's old write enable and are removed as dead logic"
 
 # ---- ECO size ---------------------------------------------------------------
 

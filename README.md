@@ -134,8 +134,27 @@ to a copy under build/eco_coalesce/copy, so that the base and its documents
 stay those of release 1.2. The patched copy passes the reference model's 24
 tests (`make eco-model-tests`) and the bench's twelve runs (`make
 eco-bench`, sign-off configuration signoff/nqe_eco_coalesce.toml with its
-locked limits), and CI runs both. The ECO stage on the released database,
-the ECO's whole sign-off run and its views are not built yet.
+locked limits), and CI runs both.
+
+The ECO stages run on release 1.2's final database (eco/eco.mk, run R24,
+runs/r24_eco_stage.rst). `make eco-logic` finds the changed logic by
+simulating the database and the patched netlist on the same random
+patterns: 280 endpoints changed, one substitution point mends 273 of them,
+and the stage adds 48 cells (7 scan flops of the prescaler), removes 4 dead
+cells, places the new cells on sites clear of the kept wires, stitches the
+new flops into chains 2, 7, 8 and 9 and then agrees with the patched
+netlist at all 42,809 endpoints. `make eco-repair` adds 6 hold buffers,
+`make eco-route` routes the 74 changed nets with no marker and no kept wire
+moved (23.9 minutes, 37.1 GB), and `make eco-setup` and `make eco-route2`
+repair the new logic's long nets (17 buffers) and route them again, to
+setup 10.4 ps at SS and hold 1.4 ps at FF on the flow's extraction. A
+sign-off run of the logic, layout, decks and timing groups of the ECO's
+configuration on that database passed equivalence with the patched
+netlist and slack in every mode and corner, and failed LVS (24 nets open)
+and parasitics. The opens are kept nets that gained a new cell's input,
+which the logic stage did not list for routing. The stage now lists every
+net whose pins changed (92 instead of 69), which has not been routed yet,
+so release 1.3 is not built.
 
 ## RTL freeze
 
@@ -151,8 +170,9 @@ The figures below come from run R22 (fresh clone of commit 7807dc1, sign-off
 rerun at 9af5907), which run R23 (fresh clone of a8a6bdb, release 1.2)
 repeated exactly, unless another run is named. Commits after a8a6bdb change
 documents, run records and the layout pictures, and add the coalescing-time
-ECO's patch, its patched copy and its bench, which no stage of the chain
-uses.
+ECO's patch, its patched copy, its bench and its stages (eco/eco.mk), which
+no stage of the base's chain uses. ECO figures are from run R24 (commits
+68ce2f6 to f03a299, and the sign-off run of its database).
 
 Closed:
 
@@ -232,14 +252,26 @@ Open (no check of release 1.2 misses; these are weaknesses and work not
 done, listed so that they are not lost):
 
 - Release 1.3 (coalescing-time ECO) is not built. The patch, the patched
-  copy's bench and model tests and the ECO notice exist, but the ECO stage
-  on the released database (fill removed, cones copied, cells placed and
-  nets routed, fill and GDS again), the configuration's layout part
-  (`[frozen]` table, goals on cells added and removed and nets rerouted),
-  its whole sign-off run, its views and the integration notes for it are
-  not written. The patched bench took 301 s for its 48 gate-level runs on
-  the patched synthesized netlist (106 s for the release), and is expected
-  to take about 2,000 s on the final netlist (ECO notice, section 5).
+  copy's bench and model tests, the ECO notice, the ECO's configuration
+  (`[frozen]` table and size goals) and every ECO stage exist, and run R24
+  took them to a GDS. Its database fails sign-off's LVS (24 kept nets
+  open, where the logic stage added a new cell's input or a new flop's
+  clock without listing the net for routing) and parasitics. The stage now
+  lists every net whose pins changed (92 nets at the logic stage instead
+  of 69), but the chain has not run again, and with those nets the
+  rerouted nets come near the goal of 120. The ECO's views, its whole
+  sign-off run and the clock report and own checks on its database are
+  not done. The patched bench took 301 s for its 48 gate-level runs on the
+  patched synthesized netlist (106 s for the release), and is expected to
+  take about 2,000 s on the final netlist (ECO notice, section 6).
+- The ECO's logic stage matches logic by random simulation. A false match
+  between two functions that differ only on rare patterns would pass the
+  stage and is left to sign-off's equivalence check, which passed on run
+  R24's ECO database.
+- The ECO's new cells take sites clear of the kept wires, some of them up
+  to 30 um from their logic, which costs 17 repair buffers and a second
+  route. The router still tiles the whole die for each route (about 37 GB
+  and 21 to 24 minutes at 12 threads).
 - The bench of the patched copy found two gaps in the datasheet that the
   patch does not close. A completion is counted a few cycles after its
   `hwr_` transfer, through the coalescer's posted FIFO, so a reset within
