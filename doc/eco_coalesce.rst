@@ -249,7 +249,13 @@ decks and timing groups of the ECO's configuration gave the results below.
    ==============================================  ========================================
 
 Sign-off's equivalence check proves the ECO's final netlist equal to the
-patched RTL's netlist. The opens are kept nets to which the logic stage
+patched RTL's netlist. On the same database the clock report finds every
+SRAM and register within limits (latest register 337.3 ps at SS, port
+registers 332.4 ps), all 16 chains shift (20,144 flops), the four-state
+reset simulation of the patched RTL passes, SLVT cells are 11.6% and hold
+buffers 8.27% of the cell area, and the outline and utilization (58.8%)
+are unchanged. The clock report read the new flops' leaf net with its old
+wire, which is one of the opens below. The opens are kept nets to which the logic stage
 added a new cell's input, and the leaf clock net of the new flops. The stage
 listed for routing only the nets that it created or that lost pins, so those
 nets kept their old wires. The stage now lists every net whose pins differ

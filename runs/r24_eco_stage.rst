@@ -153,12 +153,24 @@ pins differ from the start database (92 nets instead of 69, the 24 opens
 among them), and the fill entry, which the placement check does not count,
 is gone from the ``[frozen]`` table.
 
+``make eco-checks`` ran the clock report and the own checks on the same
+database. All passed, with the leaf clock net of the new flops still on
+its old wire::
+
+   slow    port registers (1724)        332.4    54.2     2.7
+   slow    all registers (20144)        337.3    56.0     0.0
+   clock_report: every SRAM and every register within limits
+   scan: 16 of 16 chains shift, 20144 flops, 6310 cycles
+   cell mix: SLVT 11.6% of cells, limit 35%
+   cell mix: 11995 hold buffers, 1224.2 um2, 8.27% of cell area, limit under 10%
+   xcheck: PASS, 7 handshakes known in 1297 cycles, 1 read requests
+
 7. Not done
 ===========
 
 The chain from the logic stage has not run again with the fixed net list,
 so no ECO database is signed off. The ECO's views, its whole sign-off run
-(gate-level bench, power, drop, DRC, rebuilt, goals and record), the clock
-report and the own checks on its database are not done. With the 24 nets
+(gate-level bench, coverage, mutants, power, drop, rebuilt, goals and
+record) and the model comparison are not done. With the 24 nets
 added, the rerouted nets come near the goal of 120, which was set before
 these runs and stands.

@@ -259,9 +259,9 @@ done, listed so that they are not lost):
   clock without listing the net for routing) and parasitics. The stage now
   lists every net whose pins changed (92 nets at the logic stage instead
   of 69), but the chain has not run again, and with those nets the
-  rerouted nets come near the goal of 120. The ECO's views, its whole
-  sign-off run and the clock report and own checks on its database are
-  not done. The patched bench took 301 s for its 48 gate-level runs on the
+  rerouted nets come near the goal of 120. The clock report and every own
+  check passed on R24's ECO database; its views and its whole sign-off run
+  are not done. The patched bench took 301 s for its 48 gate-level runs on the
   patched synthesized netlist (106 s for the release), and is expected to
   take about 2,000 s on the final netlist (ECO notice, section 6).
 - The ECO's logic stage matches logic by random simulation. A false match
@@ -350,6 +350,10 @@ model` installs the Debian package `rumur`.
 | `make unit-map`                         | placed cells coloured by unit, SRAMs named by role       |
 | `make eco-copy`                         | the release with the coalescing-time patch, under build/eco_coalesce/copy |
 | `make eco-bench`, `make eco-model-tests` | bench and reference model tests of the patched copy, and `make test-eco-copy` for a patch that no longer applies |
+| `make eco-logic`, `eco-repair`, `eco-route` | ECO on release 1.2's final database: changed logic, hold repair, route of the changed nets, under build/eco_coalesce/flow |
+| `make eco-setup`, `eco-route2`, `eco-final` | setup and slew repair of the routed ECO, second route, fill and GDS |
+| `make eco-checks`, `make test-eco-logic` | clock report and own checks on the ECO database, and the logic stage's bad case |
+| `make eco-views`, `make eco-signoff`    | the ECO's views and its whole sign-off run (not run yet) |
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Run R22 started from an empty build folder in
