@@ -237,16 +237,22 @@ decks and timing groups of the ECO's configuration gave the results below.
 
 .. table:: Partial sign-off of the ECO database, run R24
 
-   ==============================================  ========================================
-   Checks                                          Result
-   ==============================================  ========================================
-   equiv, structure, crossings                     pass
-   placement, macros, grid, electrical, corners    pass
-   slack                                           pass (36 of 36)
-   lvs                                             24 nets open
-   parasitics                                      50 nets without full parasitics
-   frozen                                          except entry ``FILLER_*`` matched nothing
-   ==============================================  ========================================
+   ===================================================  ==========================================
+   Checks                                               Result
+   ===================================================  ==========================================
+   equiv, structure, crossings                          pass
+   placement, macros, grid, electrical, corners         pass
+   slack, clocks, sdc, constrained, exceptions          pass
+   drc                                                  pass (deck on 105 of the 525 windows)
+   routing, lvs                                         24 nets open
+   parasitics                                           50 nets without full parasitics
+   frozen                                               except entry ``FILLER_*`` matched nothing
+   goals                                                ECO goals met, bench figures not measured
+   ===================================================  ==========================================
+
+Sign-off counted 71 cells added, 4 removed, none resized or moved and 102
+nets rerouted, within the goals of 80, 10 and 120. The bench goals of the
+locked limits read no figure, since the run left the bench out.
 
 Sign-off's equivalence check proves the ECO's final netlist equal to the
 patched RTL's netlist. On the same database the clock report finds every
@@ -261,8 +267,10 @@ listed for routing only the nets that it created or that lost pins, so those
 nets kept their old wires. The stage now lists every net whose pins differ
 from the start database, which is 92 nets instead of 69, and the fill entry
 is gone from the ``[frozen]`` table. Neither fix has been run through the
-route yet, so release 1.3 does not exist. With the 24 nets added, the
-rerouted nets come near the goal of 120.
+route yet, so release 1.3 does not exist. The 24 nets would take the
+rerouted nets from 102 to about 126, above the goal of 120, unless the
+next run needs fewer repair buffers, for instance by placing the new cells
+closer together.
 
 Sign-off's gate-level check repeats every bench run four times on each
 netlist. On the patched RTL's synthesized netlist (``make eco-synth``) the

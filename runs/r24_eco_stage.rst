@@ -142,9 +142,17 @@ signoff/nqe_eco_coalesce.toml (``--only``, so no verdict) gave::
    FAIL  parasitics   0 of 3 items passed
    FAIL  frozen       4 of 5 items passed
          fail listed: 1 frozen.except names that match no change: FILLER_*
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 105 of the die's 525 windows; --seed draws others
+   ERROR goals        5 of 9 items passed
+   SIGNOFF FAIL nqe_eco_coalesce (not signed off): 14 passed; failed: frozen, routing, lvs, parasitics, goals
 
-Structure, crossings, placement, macros, grid, electrical and corners
-passed as well. The opens are kept nets to which the logic stage connected
+Structure, crossings, placement, macros, grid, electrical, corners, clocks,
+sdc, constrained and exceptions passed as well, and routing failed on the
+same 24 opens. Sign-off counted 71 cells added, 4 removed, none resized or
+moved and 102 nets rerouted, within the ECO's goals. The goals that failed
+are the bench figures of the locked limits, which a run without the bench
+does not measure. The opens are kept nets to which the logic stage connected
 a new cell's input, and the new flops' leaf clock net. The stage listed for
 routing the nets that it created or that lost pins, and not those that only
 gained one, so they kept their old wires. The router saw no marker because
@@ -170,7 +178,7 @@ its old wire::
 
 The chain from the logic stage has not run again with the fixed net list,
 so no ECO database is signed off. The ECO's views, its whole sign-off run
-(gate-level bench, coverage, mutants, power, drop, rebuilt, goals and
-record) and the model comparison are not done. With the 24 nets
-added, the rerouted nets come near the goal of 120, which was set before
-these runs and stands.
+(gate-level bench, coverage, mutants, power, drop, rebuilt and record) and
+the model comparison are not done. The 24 nets would take the rerouted nets
+from 102 to about 126, above the goal of 120, which was set before these
+runs and stands, unless the next run needs fewer repair buffers.

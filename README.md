@@ -150,8 +150,8 @@ repair the new logic's long nets (17 buffers) and route them again, to
 setup 10.4 ps at SS and hold 1.4 ps at FF on the flow's extraction. A
 sign-off run of the logic, layout, decks and timing groups of the ECO's
 configuration on that database passed equivalence with the patched
-netlist and slack in every mode and corner, and failed LVS (24 nets open)
-and parasitics. The opens are kept nets that gained a new cell's input,
+netlist, slack in every mode and corner, clocks and DRC, and failed LVS and
+routing (24 nets open) and parasitics. The opens are kept nets that gained a new cell's input,
 which the logic stage did not list for routing. The stage now lists every
 net whose pins changed (92 instead of 69), which has not been routed yet,
 so release 1.3 is not built.
@@ -258,8 +258,10 @@ done, listed so that they are not lost):
   open, where the logic stage added a new cell's input or a new flop's
   clock without listing the net for routing) and parasitics. The stage now
   lists every net whose pins changed (92 nets at the logic stage instead
-  of 69), but the chain has not run again, and with those nets the
-  rerouted nets come near the goal of 120. The clock report and every own
+  of 69), but the chain has not run again. Sign-off counted 71 cells
+  added, 4 removed and 102 nets rerouted, within the goals of 80, 10 and
+  120; the 24 nets would take the rerouted nets to about 126, above the
+  goal, unless the next run needs fewer repair buffers. The clock report and every own
   check passed on R24's ECO database; its views and its whole sign-off run
   are not done. The patched bench took 301 s for its 48 gate-level runs on the
   patched synthesized netlist (106 s for the release), and is expected to
