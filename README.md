@@ -244,9 +244,9 @@ Closed:
 - Continuous integration (`make ci`): reference model tests, bench with
   coverage and mutants, the patched copy's model tests and bench with the
   bad case of the patch, the lean placement with its checks, the early
-  sign-off run and the own checks. A clean clone at 7c9770f passed with an
-  empty HOME (ci: 8 passed, 0 failed, about 14 minutes on 13 cores); the
-  commit after it changes only this file.
+  sign-off run and the own checks. A clean clone at 9554136 passed with an
+  empty HOME (ci: 8 passed, 0 failed, on 5 cores beside other runs); the
+  commits after it change only documents and run records.
 
 Open (no check of release 1.2 misses; these are weaknesses and work not
 done, listed so that they are not lost):
