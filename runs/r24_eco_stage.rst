@@ -176,8 +176,11 @@ its old wire::
 7. Not done
 ===========
 
-The chain from the logic stage has not run again with the fixed net list,
-so no ECO database is signed off. The ECO's views, its whole sign-off run
+With the fixed net list, ``make eco-logic`` and ``make eco-repair`` ran
+again at 743ece7's code: the logic stage lists 92 nets, the repair adds the
+same 6 hold buffers and lists 98 nets for the first route. The routes, the
+setup repair and the finish have not run again, so no ECO database is
+signed off. The ECO's views, its whole sign-off run
 (gate-level bench, coverage, mutants, power, drop, rebuilt and record) and
 the model comparison are not done. The 24 nets would take the rerouted nets
 from 102 to about 126, above the goal of 120, which was set before these
