@@ -83,13 +83,15 @@ endif
 
 # ---- Logic: cones, dead cells, placement and scan ----------------------------
 ECO_LOGIC_INPUTS := $(BASE_FLOW)/7_final.odb $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v \
-                    eco/eco_logic.py eco/netlist.py eco/sites.py flow/open.tcl flow/config.tcl
+                    eco/eco_logic.py eco/netlist.py eco/sites.py flow/open.tcl flow/config.tcl \
+                    $(BASE_FLOW)/6_2_eco.spef $(SDC_FILE)
 
 $(ECO_FLOW)/7_1_eco_logic.stamp: $(ECO_LOGIC_INPUTS) FORCE
 	$(call eco_stamp,$(ECO_LOGIC_INPUTS))
 $(ECO_FLOW)/7_1_eco_logic.odb: $(ECO_FLOW)/7_1_eco_logic.stamp
 	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_START=$(BASE_FLOW)/7_final.odb \
 	    ECO_SYNTH=$(ECO_FLOW)/1_synth.v ECO_BASE_SYNTH=$(BASE_FLOW)/1_synth.v ECO_OUT=$@.new \
+	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef SDC_FILE=$(SDC_FILE) \
 	    ECO_REPORT=$(ECO_FLOW)/7_1_eco_logic /usr/bin/time -f "eco: %e s, peak %M kB" \
 	    openroad -python -exit eco/eco_logic.py 2>&1 | tee $(ECO_FLOW)/7_1_eco_logic.log | grep -E "^eco:|Error|ERROR"
 	@test -s $@.new && mv -f $@.new $@
@@ -163,11 +165,16 @@ ECO_ROUTE2_INPUTS := $(ECO_FLOW)/7_4_eco_setup.odb eco/eco_route.tcl eco/wire_ch
 
 $(ECO_FLOW)/7_5_eco_route.stamp: $(ECO_FLOW)/7_4_eco_setup.odb FORCE
 	$(call eco_stamp,$(ECO_ROUTE2_INPUTS))
+# With no net changed by the setup repair, the routed database stands as it
+# is, since a route of no net would still tile the whole die.
 $(ECO_FLOW)/7_5_eco_route.odb: $(ECO_FLOW)/7_5_eco_route.stamp
-	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_IN=$(ECO_FLOW)/7_4_eco_setup.odb \
+	@if [ -s $(ECO_FLOW)/7_4_eco_setup.nets ]; then \
+	    FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_IN=$(ECO_FLOW)/7_4_eco_setup.odb \
 	    ECO_ROUTE_NETS=$(ECO_FLOW)/7_4_eco_setup.nets ECO_ROUTE_OUT=$@.new ECO_ROUTE_REPORT=$(ECO_FLOW)/7_5_eco_route \
 	    /usr/bin/time -f "eco_route: %e s, peak %M kB" openroad -no_init -exit eco/eco_route.tcl 2>&1 \
-	    | tee $(ECO_FLOW)/7_5_eco_route.log | grep -E "^eco_route:|DRT-0199|Error|ERROR"
+	    | tee $(ECO_FLOW)/7_5_eco_route.log | grep -E "^eco_route:|DRT-0199|Error|ERROR"; \
+	else echo "eco_route: the setup repair changed no net, so the first route stands" | tee $(ECO_FLOW)/7_5_eco_route.log; \
+	    cp $(ECO_FLOW)/7_4_eco_setup.odb $@.new; fi
 	cat $(ECO_FLOW)/7_2_eco_repair.nets $(ECO_FLOW)/7_4_eco_setup.nets | sort -u > $(ECO_FLOW)/7_5_eco_route.listed
 	WIRES_BEFORE=$(BASE_FLOW)/7_final.odb WIRES_AFTER=$@.new WIRES_LISTED=$(ECO_FLOW)/7_5_eco_route.listed \
 	    WIRES_REPORT=$(ECO_FLOW)/7_5_eco_route.wires openroad -python -no_init -exit eco/wire_changes.py 2>&1 \
@@ -233,6 +240,7 @@ test-eco-logic: $(ECO_FLOW)/7_1_eco_logic.odb
 	@mkdir -p $(ECO_DIR)/bad_point
 	@if ECO_BAD_POINT=1 FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_START=$(BASE_FLOW)/7_final.odb \
 	    ECO_SYNTH=$(ECO_FLOW)/1_synth.v ECO_BASE_SYNTH=$(BASE_FLOW)/1_synth.v ECO_OUT=$(ECO_DIR)/bad_point/eco.odb \
+	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef SDC_FILE=$(SDC_FILE) \
 	    ECO_REPORT=$(ECO_DIR)/bad_point/7_1_eco_logic openroad -python -exit eco/eco_logic.py \
 	    > $(ECO_DIR)/bad_point/log 2>&1; then echo "eco_logic passed the moved pin"; exit 1; fi
 	@grep -q "^eco: patched: [0-9]* endpoints differ from the patched netlist" $(ECO_DIR)/bad_point/log \

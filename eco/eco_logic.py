@@ -16,7 +16,7 @@ import time
 from pathlib import Path
 
 import odb
-from openroad import Design, Tech
+from openroad import Design, Tech, Timing
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist  # noqa: E402
@@ -727,9 +727,39 @@ def neighbours(inst):
 # Placement
 # ============================================================================
 
-# Each new cell aims at the centre of the placed cells that it connects to,
-# new cells nearest to placed logic first, and takes the nearest free site
-# that the kept wires leave clear (sites.py).
+# The new cells are placed as one group, by timing. Each starts at the
+# centre of the placed cells that it connects to, new cells nearest to placed
+# logic first. The group is then relaxed: each new cell moves to the
+# weighted centre of the pins of its nets, with the kept cells held, until it
+# settles, which minimizes the group's weighted squared wire length (a
+# quadratic placement). Nets of more than PULL_PINS pins, such as the reset
+# tree's, do not pull. Each cell then takes the nearest free site that the
+# kept wires leave clear (sites.py), and a few passes move each cell once
+# more to the best site for its placed neighbours.
+#
+# Timing: unchanged nets keep the base's extracted parasitics, and each net
+# of the group, new or with new pins, takes the wire capacitance of its
+# half-perimeter. A net whose driver has less than TIMING_MARGIN_PS of setup
+# slack pulls harder in the next round, so that the cells of the kept
+# logic's critical paths stay by that logic and the long wires go where
+# slack allows them. R24 placed each cell once
+# at the centre of its first placed neighbours, which spread the prescaler
+# over 150 um by 75 um and read -180 ps of setup slack after routing; a
+# first relaxation without weights pulled the new gates of a critical kept
+# path 130 um away to the prescaler.
+PULL_PINS = 24
+RELAX_ROUNDS = 200
+REFINE_PASSES = 2
+TIMING_ROUNDS = 4
+TIMING_MARGIN_PS = 60.0
+WIRE_CAP_FF_PER_UM = 0.173323  # the platform's signal wire, setRC.tcl
+design.evalTclString("set ::clock_tree_built 1; set ::scan_en_free 1")
+design.evalTclString(f"read_sdc {os.environ['SDC_FILE']}")
+design.evalTclString("set_propagated_clock [all_clocks]; source $platform_dir/setRC.tcl; set_wire_rc -clock -layer M5")
+design.evalTclString(f"read_spef {os.environ['ECO_BASE_SPEF']}")
+timing = Timing(design)
+print(f"eco: base parasitics read for placement timing ({time.time() - started:.0f} s)")
+
 pending = list(new_insts)
 for _ in range(len(pending) + 1):
     if not pending:
@@ -746,13 +776,222 @@ for _ in range(len(pending) + 1):
     if len(waiting) == len(pending):
         fail(f"{len(waiting)} new cells have no placed neighbour")
     pending = waiting
-targets = [(inst, *location(inst)) for inst in new_insts]
+
+
+def pulling_nets(inst):
+    nets = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.isSpecial() or net == scan_enable or iterm.getMTerm().getName() == "CLK":
+            continue
+        if len(net.getITerms()) + len(net.getBTerms()) > PULL_PINS:
+            continue
+        nets.append(net)
+    return nets
+
+
+new_names = {inst.getName() for inst in new_insts}
+group_nets = sorted({n for inst in new_insts for n in pulling_nets(inst)}, key=lambda n: n.getName())
+new_net_names = {n.getName() for n in new_nets}
+weight = {net.getName(): 1.0 for net in group_nets}
+point = {inst.getName(): location(inst) for inst in new_insts}
+
+
+def pull_target(inst):
+    """Weighted centre of the other pins of the cell's nets."""
+    sum_x = sum_y = total = 0.0
+    for net in pulling_nets(inst):
+        w = weight.get(net.getName(), 1.0)
+        for other in net.getITerms():
+            cell = other.getInst()
+            if cell == inst:
+                continue
+            x, y = point[cell.getName()] if cell.getName() in new_names else location(cell)
+            sum_x, sum_y, total = sum_x + w * x, sum_y + w * y, total + w
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            sum_x += w * (box.xMin() + box.xMax()) / 2
+            sum_y += w * (box.yMin() + box.yMax()) / 2
+            total += w
+    if not total:
+        return point[inst.getName()]
+    return (int(sum_x / total), int(sum_y / total))
+
+
+def relax():
+    for _ in range(RELAX_ROUNDS):
+        moved = 0
+        for inst in new_insts:
+            target = pull_target(inst)
+            moved = max(moved, abs(target[0] - point[inst.getName()][0]) + abs(target[1] - point[inst.getName()][1]))
+            point[inst.getName()] = target
+        if moved < 10:
+            break
+
+
+def net_length(net):
+    xs, ys = [], []
+    for iterm in net.getITerms():
+        x, y = location(iterm.getInst())
+        xs.append(x)
+        ys.append(y)
+    return (max(xs) - min(xs) + max(ys) - min(ys)) / block.getDbUnitsPerMicron()
+
+
+def net_slack_ps(net):
+    """Setup slack at the net's driver, new nets loaded by their length."""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return min(timing.getPinSlack(iterm, edge, timing.Max) for edge in (timing.Rise, timing.Fall)) * 1e12
+    return float("inf")
+
+
+def clock_new_registers():
+    """Connect the new registers to the ungated leaf nearest their centre."""
+    register_home = centroid([inst for inst, _ in new_registers.values()])
+    nearest = min(free_leaves, key=lambda name: min(abs(x - register_home[0]) + abs(y - register_home[1])
+                                                    for x, y in free_leaves[name]))
+    for inst, _ in new_registers.values():
+        inst.findITerm("CLK").connect(block.findNet(nearest))
+    return nearest
+
+
+free_leaves = {}
+for inst in block.getInsts():
+    if not is_register(inst.getMaster().getName()) or inst.getName() in new_registers:
+        continue
+    if db_ends.get(f"{plain(inst.getName())}/CLK", (None, None, None))[2] == "free":
+        clock = inst.findITerm("CLK").getNet()
+        free_leaves.setdefault(clock.getName(), []).append(location(inst))
+if not free_leaves:
+    fail("no register with an ungated clock")
+
+
+def group_timing():
+    clock_new_registers()
+    for net in group_nets:
+        load = WIRE_CAP_FF_PER_UM * net_length(net)
+        design.evalTclString(f"set_load {load:.3f} [get_nets {{{net.getName()}}}]")
+    return {net.getName(): net_slack_ps(net) for net in group_nets}
+
+
+# ---- Taps on buffer trees ---------------------------------------------------
+# A new cell's input on a kept net that drives a tree of buffers, such as
+# the reset tree's root, may take any net of the tree instead, since the
+# buffers do not invert. Loading the root slows every path through the tree,
+# and the reset's runs through the base's least setup slack, so each such
+# input takes the nearest net of the tree whose driver keeps
+# TIMING_MARGIN_PS of setup slack and whose later arrival leaves the new
+# cell's own paths that margin too. Buffer trees end at the base's taps.
+BUFFER = re.compile(r"(BUFx\d+f?|HB\dxp67)_ASAP7")
+
+
+def buffer_tree(root):
+    nets, stack = [], [root]
+    while stack:
+        net = stack.pop()
+        nets.append(net)
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and BUFFER.match(iterm.getInst().getMaster().getName()) \
+                    and iterm.getInst().getName() not in new_names:
+                out = iterm.getInst().findITerm("Y").getNet()
+                if out is not None and out not in nets:
+                    stack.append(out)
+    return nets
+
+
+def driver_of(net):
+    return next((i for i in net.getITerms() if i.isOutputSignal()), None)
+
+
+def pin_time_ps(iterm, what):
+    values = [what(iterm, edge, timing.Max) for edge in (timing.Rise, timing.Fall)]
+    return (min(values) if what == timing.getPinSlack else max(values)) * 1e12
+
+
+clock_new_registers()
+tapped = []
+for inst in new_insts:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isInputSignal() or net is None or net.isSpecial() or net.getName() in new_net_names \
+                or iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
+            continue
+        tree = buffer_tree(net)
+        root_driver = driver_of(net)
+        if len(tree) < 2 or root_driver is None:
+            continue
+        own_slack = pin_time_ps(iterm, timing.getPinSlack)
+        root_arrival = pin_time_ps(root_driver, timing.getPinArrival)
+        x, y = point[inst.getName()]
+        choices = []
+        for candidate in tree:
+            driver = driver_of(candidate)
+            if driver is None:
+                continue
+            later = pin_time_ps(driver, timing.getPinArrival) - root_arrival
+            margin = min(pin_time_ps(driver, timing.getPinSlack), own_slack - later)
+            distance = min(abs(location(i.getInst())[0] - x) + abs(location(i.getInst())[1] - y)
+                           for i in candidate.getITerms() if i.getInst() != inst)
+            choices.append((margin < TIMING_MARGIN_PS, -margin if margin < TIMING_MARGIN_PS else distance,
+                            candidate.getName(), candidate, margin, distance))
+        _, _, _, chosen, margin, distance = min(choices)
+        if chosen != net:
+            iterm.disconnect()
+            iterm.connect(chosen)
+        tapped.append(f"{inst.getName()}/{iterm.getMTerm().getName()} {net.getName()} -> {chosen.getName()} "
+                      f"({len(tree)} nets, margin {margin:.1f} ps, {distance / block.getDbUnitsPerMicron():.1f} um)")
+for line in tapped:
+    print(f"eco: tap {line}")
+check_endpoints("tapped")
+group_nets = sorted({n for inst in new_insts for n in pulling_nets(inst)}, key=lambda n: n.getName())
+weight = {net.getName(): 1.0 for net in group_nets}
+
 reach = 30 * block.getDbUnitsPerMicron()
-region = (min(t[1] for t in targets) - 2 * reach, min(t[2] for t in targets) - 2 * reach,
-          max(t[1] for t in targets) + 2 * reach, max(t[2] for t in targets) + 2 * reach)
 rerouted = {n.getName() for n in new_nets} | old_nets
-kept = sites.KeptShapes(block, rerouted, region)
-placed_report = sites.place(block, targets, kept, reach)
+kept = None
+best = None
+for timing_round in range(TIMING_ROUNDS):
+    relax()
+    # Flip-flops first, since they need the widest clear windows, then the
+    # rest from the group's centre outwards.
+    centre = (sum(p[0] for p in point.values()) // len(point), sum(p[1] for p in point.values()) // len(point))
+    order = sorted(new_insts, key=lambda i: (not is_register(i.getMaster().getName()),
+                                             abs(point[i.getName()][0] - centre[0])
+                                             + abs(point[i.getName()][1] - centre[1])))
+    targets = [(inst, *point[inst.getName()]) for inst in order]
+    if kept is None:
+        region = (min(t[1] for t in targets) - 4 * reach, min(t[2] for t in targets) - 4 * reach,
+                  max(t[1] for t in targets) + 4 * reach, max(t[2] for t in targets) + 4 * reach)
+        kept = sites.KeptShapes(block, rerouted, region)
+    placed_report = {name: (d, c) for name, d, c in sites.place(block, targets, kept, reach)}
+    for _ in range(REFINE_PASSES):
+        for inst in order:
+            point = {i.getName(): location(i) for i in new_insts}
+            for name, d, c in sites.place(block, [(inst, *pull_target(inst))], kept, reach):
+                placed_report[name] = (d, c)
+    slack = group_timing()
+    worst = min(slack.values())
+    length = sum(net_length(net) for net in group_nets)
+    print(f"eco: placement round {timing_round + 1}: {length:.0f} um of half-perimeter length, "
+          f"worst setup slack through the group {worst:.1f} ps ({time.time() - started:.0f} s)")
+    if best is None or worst > best[0]:
+        best = (worst, {i.getName(): (i.getLocation(), i.getOrient()) for i in new_insts}, dict(placed_report))
+    if worst >= TIMING_MARGIN_PS:
+        break
+    for name, value in slack.items():
+        if value < TIMING_MARGIN_PS:
+            weight[name] *= 1 + min(3.0, (TIMING_MARGIN_PS - value) / 100.0)
+    point = {i.getName(): location(i) for i in new_insts}
+# The best round's placement stands.
+for inst in new_insts:
+    (x, y), orient = best[1][inst.getName()]
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+placed_report = [(name, *best[2][name]) for name in sorted(best[2])]
+slack = group_timing()
+for name in sorted(slack, key=slack.get)[:5]:
+    print(f"eco: net {name}: {net_length(block.findNet(name)):.1f} um, setup slack {slack[name]:.1f} ps at its driver")
 design.evalTclString("check_placement")
 Path(f"{report}.placement").write_text("".join(f"{name} {distance / block.getDbUnitsPerMicron():.2f} um "
                                                f"{crossing} crossings\n" for name, distance, crossing in placed_report))
@@ -766,22 +1005,11 @@ print(f"eco: new cells placed on sites clear of kept M1, V1 and M2 wires, at mos
 # ============================================================================
 
 # New registers take the leaf net of the nearest register whose clock is not
-# gated, so that they need no clock gate of their own.
-free_leaves = {}
-for inst in block.getInsts():
-    if not is_register(inst.getMaster().getName()) or inst.getName() in new_registers:
-        continue
-    if db_ends.get(f"{plain(inst.getName())}/CLK", (None, None, None))[2] == "free":
-        clock = inst.findITerm("CLK").getNet()
-        free_leaves.setdefault(clock.getName(), []).append(location(inst))
-if not free_leaves:
-    fail("no register with an ungated clock")
+# gated, so that they need no clock gate of their own (clock_new_registers,
+# which placement also calls, so that its timing sees the new registers
+# clocked).
 new_register_names = set(new_registers)
-register_home = centroid([inst for inst, _ in new_registers.values()])
-leaf = min(free_leaves, key=lambda name: min(abs(x - register_home[0]) + abs(y - register_home[1])
-                                              for x, y in free_leaves[name]))
-for inst, _ in new_registers.values():
-    inst.findITerm("CLK").connect(block.findNet(leaf))
+leaf = clock_new_registers()
 print(f"eco: new registers clocked from leaf net {leaf} ({len(free_leaves[leaf])} registers)")
 
 
