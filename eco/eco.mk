@@ -147,6 +147,7 @@ eco-timing: $(ECO_FLOW)/7_3_eco_route.timing
 # their logic, so their long nets are repaired on extracted parasitics and
 # routed once more.
 ECO_SETUP_INPUTS := $(ECO_FLOW)/7_3_eco_route.odb $(ECO_FLOW)/7_3_eco_route.timing eco/eco_setup.tcl \
+                    $(ECO_FLOW)/7_1_eco_logic.cells $(ECO_FLOW)/7_2_eco_repair.cells $(ECO_FLOW)/7_2_eco_repair.nets \
                     eco/eco_repair.py eco/sites.py flow/corners.tcl flow/config.tcl flow/backend_config.tcl \
                     flow/route_config.tcl flow/slack.tcl $(SDC_FILE)
 
@@ -154,6 +155,8 @@ $(ECO_FLOW)/7_4_eco_setup.stamp: $(ECO_FLOW)/7_3_eco_route.timing FORCE
 	$(call eco_stamp,$(ECO_SETUP_INPUTS))
 $(ECO_FLOW)/7_4_eco_setup.odb: $(ECO_FLOW)/7_4_eco_setup.stamp
 	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_REPAIR_THREADS) ECO_REPAIR_TCL=eco/eco_setup.tcl ECO_REPAIR_REACH_UM=60 \
+	    ECO_OWN_CELLS="$(ECO_FLOW)/7_1_eco_logic.cells $(ECO_FLOW)/7_2_eco_repair.cells" \
+	    ECO_ROUTED_NETS=$(ECO_FLOW)/7_2_eco_repair.nets \
 	    ECO_REPAIR_IN=$(ECO_FLOW)/7_3_eco_route.odb ECO_BASE_SPEF=$(ECO_FLOW)/7_3_eco_route.spef \
 	    ECO_REPAIR_REPORT=$(ECO_FLOW)/7_4_eco_setup ECO_REPAIR_OUT=$@.new \
 	    openroad -python -exit eco/eco_repair.py 2>&1 | tee $(ECO_FLOW)/7_4_eco_setup.log \

@@ -65,3 +65,10 @@ foreach inst [$block getInsts] {
         lappend added $name
     }
 }
+set same_footprint {}
+foreach name $added {
+    if {![dict exists $before $name]} continue
+    set inst [$block findInst $name]
+    set old [[ord::get_db] findMaster [dict get $before $name]]
+    if {[$old getWidth] == [[$inst getMaster] getWidth]} { lappend same_footprint $name }
+}
