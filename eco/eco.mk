@@ -249,3 +249,13 @@ test-eco-logic: $(ECO_FLOW)/7_1_eco_logic.odb
 	@grep -q "^eco: patched: [0-9]* endpoints differ from the patched netlist" $(ECO_DIR)/bad_point/log \
 	    || { tail -5 $(ECO_DIR)/bad_point/log; exit 1; }
 	@echo "eco_logic rejects the moved pin: $$(grep -m1 'endpoints differ' $(ECO_DIR)/bad_point/log)"
+
+# ---- Picture of the ECO ---------------------------------------------------------
+# The window of the die with the ECO's cells in red and the wires of every
+# net that it routed (eco/eco_image.py), from the routed database.
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/$(ECO_ROUTED).odb
+	ECO_IMAGE_DB=$(ECO_FLOW)/$(ECO_ROUTED).odb ECO_IMAGE_NETS=$(ECO_FLOW)/7_5_eco_route.listed \
+	    ECO_IMAGE_CELLS="$(ECO_FLOW)/7_1_eco_logic.cells $(ECO_FLOW)/7_2_eco_repair.cells $(ECO_FLOW)/7_4_eco_setup.cells" \
+	    ECO_IMAGE_DUMP=$(ECO_FLOW)/eco_image.json openroad -python -exit eco/eco_image.py 2>&1 | grep -E "^eco_image:|Error|ERROR"
+	$(PYTHON_EXE) eco/eco_image.py --dump $(ECO_FLOW)/eco_image.json --out $(ECO_FLOW)/eco_image.png

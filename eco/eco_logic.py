@@ -198,6 +198,10 @@ def plain(name):
     return name.replace("\\[", "[").replace("\\]", "]")
 
 
+def db_instance_name(name):
+    return plain(name).replace("[", "\\[").replace("]", "\\]")
+
+
 db_name = {}
 db_cells = {}
 for inst in block.getInsts():
@@ -562,9 +566,12 @@ for key in changed:
         continue
     master, pins = patched.cells[name]
     scan_master = db.findMaster(scan_twin[master])
-    inst = odb.dbInst_create(block, scan_master, name)
+    # The database keeps the flow's escaped brackets in instance names, as
+    # its parasitics and netlist writers expect; R25's unescaped names left
+    # the new flops out of sign-off's parasitics.
+    inst = odb.dbInst_create(block, scan_master, db_instance_name(name))
     new_insts.append(inst)
-    output = new_net(f"eco_{name.split('$')[0]}_q")
+    output = new_net("eco_" + re.sub(r"[\[\]]", "_", name.split("$")[0]) + "q")
     inst.findITerm("QN").connect(output)
     new_registers[name] = (inst, output)
 print(f"eco: {len(new_registers)} new registers")
@@ -846,19 +853,29 @@ def net_slack_ps(net):
     return float("inf")
 
 
+# Each new register takes the ungated leaf nearest to it that has taken
+# fewer than LEAF_NEW_REGISTERS of them. In run R25 all 7 went to one leaf
+# of 12 registers, and two of its clock pins read 61.0 ps of slew at TT in
+# sign-off, over the limit of 60 ps.
+LEAF_NEW_REGISTERS = 2
+
+
 def clock_new_registers():
-    """Connect the new registers to the ungated leaf nearest their centre."""
-    register_home = centroid([inst for inst, _ in new_registers.values()])
-    nearest = min(free_leaves, key=lambda name: min(abs(x - register_home[0]) + abs(y - register_home[1])
-                                                    for x, y in free_leaves[name]))
-    for inst, _ in new_registers.values():
-        inst.findITerm("CLK").connect(block.findNet(nearest))
-    return nearest
+    """Connect each new register to its nearest ungated leaf with room."""
+    taken = {}
+    for name, (inst, _) in sorted(new_registers.items()):
+        x, y = location(inst)
+        ranked = sorted(free_leaves, key=lambda leaf: (min(abs(px - x) + abs(py - y) for px, py in free_leaves[leaf]),
+                                                       leaf))
+        leaf = next(leaf for leaf in ranked if taken.get(leaf, 0) < LEAF_NEW_REGISTERS)
+        taken[leaf] = taken.get(leaf, 0) + 1
+        inst.findITerm("CLK").connect(block.findNet(leaf))
+    return taken
 
 
 free_leaves = {}
 for inst in block.getInsts():
-    if not is_register(inst.getMaster().getName()) or inst.getName() in new_registers:
+    if not is_register(inst.getMaster().getName()) or plain(inst.getName()) in new_registers:
         continue
     if db_ends.get(f"{plain(inst.getName())}/CLK", (None, None, None))[2] == "free":
         clock = inst.findITerm("CLK").getNet()
@@ -1004,13 +1021,14 @@ print(f"eco: new cells placed on sites clear of kept M1, V1 and M2 wires, at mos
 # Clock of the new registers
 # ============================================================================
 
-# New registers take the leaf net of the nearest register whose clock is not
-# gated, so that they need no clock gate of their own (clock_new_registers,
-# which placement also calls, so that its timing sees the new registers
-# clocked).
-new_register_names = set(new_registers)
-leaf = clock_new_registers()
-print(f"eco: new registers clocked from leaf net {leaf} ({len(free_leaves[leaf])} registers)")
+# New registers take leaf nets of nearby registers whose clock is not gated,
+# at most LEAF_NEW_REGISTERS a leaf, so that they need no clock gate of their
+# own (clock_new_registers, which placement also calls, so that its timing
+# sees the new registers clocked).
+new_register_names = {db_instance_name(name) for name in new_registers}
+leaves = clock_new_registers()
+for leaf, count in sorted(leaves.items()):
+    print(f"eco: {count} new registers clocked from leaf net {leaf} ({len(free_leaves[leaf])} registers)")
 
 
 # ============================================================================
@@ -1106,7 +1124,7 @@ summary = {
     "pins_reconnected": len(reconnected),
     "nets_changed": len(changed_nets),
     "fill_removed": fillers,
-    "clock_leaf": leaf,
+    "clock_leaves": leaves,
     "scan": stitched,
     "seconds": round(time.time() - started),
 }
