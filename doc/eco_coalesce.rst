@@ -129,81 +129,138 @@ the stage then stops on 6 differing endpoints.
 
 The prescaler's register has a synchronous reset, so synthesis gives it no
 clock gate, as it gives none to the base's 1,035 registers of that kind.
-Its 7 flip-flops are scan flops (``SDFHx1_ASAP7_75t_L``) on the ungated
-leaf net ``clknet_leaf_12_clk_free_6_clk``, which clocked 12 registers
-before. Each new flop is stitched into its chain ahead of the nearest scan
+Its 7 flip-flops are scan flops (``SDFHx1_ASAP7_75t_L``), named with the
+database's escaped brackets (``u_coalesce.prescaler\[0\]$_SDFFE_PP0P_``).
+Each takes the nearest ungated leaf net that has taken fewer than two of
+them: ``clknet_leaf_12_clk_free_6_clk``, ``clknet_leaf_15_clk_free_6_clk``
+and ``clknet_leaf_5_clk_free_7_clk`` take two each and
+``clknet_leaf_14_clk_free_6_clk`` one, each of them a leaf of 12 registers
+before. In run R25 all 7 took one leaf, whose clock pins then read 61.0 ps
+of slew at TT in sign-off, over the limit of 60 ps. Each new flop is stitched into its chain ahead of the nearest scan
 flop, takes over that flop's scan input net and takes its scan enable from
 that flop's leaf of the scan-enable tree. Taken from the port, the scan
-enable arrived 63.6 ps too early for hold at SS.
+enable arrived 63.6 ps too early for hold at SS (run R24).
 
-The chains after the ECO are given below. Each stage inverts, so a chain of
-odd length delivers the complement of what was shifted in.
+The chains after the ECO are given below (runs R25 and R26). Chain 8
+takes four of the new flops and chain 9 three. Each stage inverts, so a
+chain of odd length delivers the complement of what was shifted in, and
+chain 9, of even length in release 1.2, now delivers the complement.
 
-.. table:: Scan chains after the ECO (logic stage)
+.. table:: Scan chains after the ECO (logic stage, runs R25 and R26)
 
    ================================  ======  ========  ==========
    Chains                            Count   Flops     scan_out
    ================================  ======  ========  ==========
-   0, 4, 6, 11, 13                   5       1,258     true
-   1, 2, 3, 5, 10, 12, 14, 15        8       1,259     inverted
-   7, 9                              2       1,260     true
-   8                                 1       1,262     true
+   0, 2, 4, 6, 11, 13                6       1,258     true
+   1, 3, 5, 7, 10, 12, 14, 15        8       1,259     inverted
+   9                                 1       1,261     inverted
+   8                                 1       1,263     inverted
    All                               16      20,144
    ================================  ======  ========  ==========
 
-A new cell on a routed block must not land where kept wires cross its own
-shapes, because the router cannot move a wire that keeps its route, and the
-scan flop's scan-enable pin runs on M2 across the whole cell. Each new cell
-aims at the centre of the placed cells that it connects to and takes the
-nearest free site (within 30 um) where no kept M1, V1 or M2 shape comes
-within 20 nm of its own M1 and M2 shapes, and where the fewest kept M2
-wires cross its M1 pins (eco/sites.py). Fill is removed first, since the
-final database has no free site until then.
+4.3 Placement
+-------------
 
-4.3 Repair and route
+Fill is removed first, since the final database has no free site until
+then. A new cell on a routed block must not land where kept wires cross its
+own shapes, because the router cannot move a wire that keeps its route, and
+the scan flop's scan-enable pin runs on M2 across the whole cell. Each new
+cell therefore takes a free site (within 30 um of its target) where no kept
+M1, V1 or M2 shape comes within 20 nm of its own M1 and M2 shapes, and where
+the fewest kept M2 wires cross its M1 pins (eco/sites.py).
+
+The targets come from a placement of the 48 cells as one group, by timing:
+
+- Each cell moves to the weighted centre of the pins of its nets, with the
+  kept cells held, until the group settles (a quadratic placement). Nets of
+  more than 24 pins do not pull.
+- Unchanged nets keep the base's extracted parasitics, and every net of the
+  group takes the wire capacitance of its half-perimeter. A net whose driver
+  has less than 60 ps of setup slack pulls harder in the next round, so the
+  new gates on the kept logic's critical paths stay by that logic and the
+  long wires go where slack allows them. Four rounds are run and the best
+  stands.
+- A new cell's input on a kept net that drives a buffer tree takes the
+  nearest net of the tree that keeps 60 ps of slack for the tree's paths and
+  for the new cell's own. The prescaler's synchronous reset came out of
+  synthesis on the root of the reset tree, which carries the base's least
+  setup slack; loaded there by its length, that path read -59.6 ps. Of 20
+  such inputs, 14 moved off the root, on 8 trees.
+
+In run R24 each cell was placed once at the centre of its first placed
+neighbours. That spread the group over 150 um by 75 um and read -180.3 ps
+of setup after routing. In runs R25 and R26 the group's nets have 971 um of
+half-perimeter length, and the worst setup slack through the group reads
+20.5 ps before routing. No cell sits more than 10.5 um from its target, and
+no kept M2 wire crosses a new pin.
+
+4.4 Repair and route
 --------------------
 
-Hold is repaired on the base's extracted parasitics before routing. The
-ECO's new nets have none yet, which reads their hold slack low. Repair aims
-at a margin of 2 ps, below the base's least hold slack (2.1 ps at FF), so
-that it touches only paths that the ECO made, and it added 6 hold buffers
-on the new flops' scan paths. Global routing then routes only the 74 nets
-that the stages list, and the detailed router loads every other wire as
-routed (section 6 gives the nets that the list missed in run R24). The router still tiles the whole die (37.1 GB at 12 threads), and
-the route took 23.9 minutes with no marker left and no kept wire moved.
+The figures below are those of run R26.
 
-Some new cells sit up to 30 um from their logic, and on the routed
-parasitics setup read -180.3 ps at SS on the prescaler's paths, with 18 pins
-over the slew limit. A second repair on the extracted parasitics of every
-net, with no margin so that the base's paths are left alone, added 17
-buffers, swapped the threshold flavour of one new cell and brought setup to
-the base's 10.4 ps. The 33 nets that it changed were routed once more.
+Hold is repaired on the base's extracted parasitics before routing, with
+the new nets loaded by their length. Repair aims at a margin of 2 ps, below
+the base's least hold slack (2.1 ps at FF), so that it touches only paths
+that the ECO made, and it added 4 hold buffers. Global routing then routes
+only the 99 nets that the stages list, and the detailed router loads every
+other wire as routed. The router still tiles the whole die. The route took
+20.4 minutes and 36.9 GB at 12 threads, with no marker left.
 
-The second route took 21.2 minutes with no marker left. A comparison of
-wire shapes with release 1.2's database found no kept net moved in either
-route, 27 kept nets rerouted because their pins changed, 71 new nets and 4
-removed. On the flow's extraction of the second route, setup reads 10.4 ps
-at SS and hold 1.4 ps at FF, with no pin over the slew or capacitance limit.
+On the flow's extraction of that route, setup read 10.4 ps at SS, the
+base's figure, and 71.3 ps through the new cells, and hold 2.1 ps at FF.
+71 pins were over the slew limit, all on the two reset leaves that the new
+cells tapped: the taps are chosen before the group settles, and the wires
+to the new cells came out longer than the leaves could drive.
 
-4.4 Size
+The setup stage repairs on the routed parasitics with no margin. Only the
+nets that the ECO routed may take buffers, and the kept cells that drive
+them are held. It added 2 buffers on each reset leaf, which changed 6 nets.
+Without the hold (run R25), the resizer buffered 6 SRAM output nets that
+read no violation and resized a kept reset buffer. The second route took
+18.8 minutes and 36.8 GB, with no marker left.
+
+A comparison of wire shapes with release 1.2's database found 47 kept nets
+rerouted, all of them listed, 56 new nets and 4 removed. No kept net was
+moved by the router. On the flow's extraction of the second route, setup
+reads 10.4 ps at SS and hold 2.1 ps at FF (71.3 ps and 9.4 ps through the
+new cells), with no pin over the slew or capacitance limit, and hold
+buffers are 8.26% of the cell area.
+
+4.5 Size
 --------
 
 The following table gives the size of the ECO.
 
-.. table:: ECO size, run R24
+.. table:: ECO size, run R26 (flow figures)
 
    ==============================  ========  ===========
    Figure                          ECO       Goal
    ==============================  ========  ===========
-   Cells added                     71        at most 80
+   Cells added                     56        at most 80
    Cells removed                   4         at most 10
-   Kept nets rerouted              27
-   New nets                        71
+   Kept nets rerouted              47
+   New nets                        56
    Kept nets moved by the router   0
    ==============================  ========  ===========
 
-The 71 cells are 7 scan flops, 41 logic cells, 6 hold buffers and 17
-repair buffers.
+The 56 cells are 7 scan flops, 41 logic cells, 4 hold buffers and 4 slew
+buffers.
+
+4.6 Integration notes
+---------------------
+
+- Function: the time threshold of the coalescing settings packet counts
+  in units of 84,992 cycles (100 us at 850 MHz) instead of 1,024 cycles
+  (section 3). No port, packet format or other rule changes.
+- Scan: chain 8 is 1,263 flops and chain 9 is 1,261, and both now deliver
+  the complement of what was shifted in (section 4.2). The other 14 chains
+  are as in release 1.2. Test patterns must be generated again.
+- Port timing: run R25's models differed from release 1.2's in no arc
+  by more than 0.9 ps at either corner or in either mode. The
+  largest changes are +0.87 ps on the clock tree's shortest path at SS and
+  -0.48 ps on an input's setup. Run R26's models, now in eco/views, were
+  not compared arc by arc. Pins, pin order and outline are unchanged.
 
 5. Documents and releases
 =========================
@@ -231,53 +288,32 @@ cycles, and the copy's documents describe the block after the ECO.
 
 The patched RTL passes the bench's twelve runs (``make eco-bench``, with
 the sign-off configuration signoff/nqe_eco_coalesce.toml) and the reference
-model's 24 tests (``make eco-model-tests``), and both run in CI. Run R24
-built the ECO database and its GDS, and a sign-off run of the logic, layout,
-decks and timing groups of the ECO's configuration gave the results below.
+model's 24 tests (``make eco-model-tests``), and both run in CI.
 
-.. table:: Partial sign-off of the ECO database, run R24
+Run R24's database failed sign-off's LVS: the logic stage did not list for
+routing the kept nets that gained a new cell's input. Run R25 placed the
+new cells by timing and listed every net whose pins changed. Its whole
+sign-off run passed 26 checks, among them ``frozen``, ``lvs``, ``routing``,
+``equiv``, ``gatesim``, ``drc``, ``slack`` and ``goals``. It failed
+``parasitics``, ``power`` and ``ir``, since the new flops' names lacked the
+database's escaped brackets, and ``clocks``, on two clock pins at 61.0 ps
+of slew at TT on the one leaf that took all 7 new flops. Run R26 ran the
+chain again with both fixed.
 
-   ===================================================  ==========================================
-   Checks                                               Result
-   ===================================================  ==========================================
-   equiv, structure, crossings                          pass
-   placement, macros, grid, electrical, corners         pass
-   slack, clocks, sdc, constrained, exceptions          pass
-   drc                                                  pass (deck on 105 of the 525 windows)
-   routing, lvs                                         24 nets open
-   parasitics                                           50 nets without full parasitics
-   frozen                                               except entry ``FILLER_*`` matched nothing
-   goals                                                ECO goals met, bench figures not measured
-   ===================================================  ==========================================
+Run R26's whole sign-off run (runs/r26_eco_signoff.rst) passed
+``parasitics``, ``lvs``, ``frozen``, ``equiv``, ``slack``, ``power`` and
+the other checks that had failed or passed in R25, as listed in its run
+record, but failed ``grid`` and ``ir``: the 7 new flops' supply pins are on
+no net, so the grid check counts 14 supply pins unconnected and the IR
+check cannot count their current. The other new cells' supply pins are
+connected, and why the flops' are not was not traced. The logic and repair
+stages now connect the supply pins of every new cell to VDD and VSS
+(eco/sites.py, ``connect_supplies``), which has not been run. Release 1.3
+is therefore not signed off and not tagged.
 
-Sign-off counted 71 cells added, 4 removed, none resized or moved and 102
-nets rerouted, within the goals of 80, 10 and 120. The bench goals of the
-locked limits read no figure, since the run left the bench out.
-
-Sign-off's equivalence check proves the ECO's final netlist equal to the
-patched RTL's netlist. On the same database the clock report finds every
-SRAM and register within limits (latest register 337.3 ps at SS, port
-registers 332.4 ps), all 16 chains shift (20,144 flops), the four-state
-reset simulation of the patched RTL passes, SLVT cells are 11.6% and hold
-buffers 8.27% of the cell area, and the outline and utilization (58.8%)
-are unchanged. The clock report read the new flops' leaf net with its old
-wire, which is one of the opens below. The opens are kept nets to which the logic stage
-added a new cell's input, and the leaf clock net of the new flops. The stage
-listed for routing only the nets that it created or that lost pins, so those
-nets kept their old wires. The stage now lists every net whose pins differ
-from the start database, which is 92 nets instead of 69, and the fill entry
-is gone from the ``[frozen]`` table. Neither fix has been run through the
-route yet, so release 1.3 does not exist. The 24 nets would take the
-rerouted nets from 102 to about 126, above the goal of 120, unless the
-next run needs fewer repair buffers, for instance by placing the new cells
-closer together.
-
-Sign-off's gate-level check repeats every bench run four times on each
-netlist. On the patched RTL's synthesized netlist (``make eco-synth``) the
-48 runs took 301 s, against 106 s for the release's bench on its own
-synthesized netlist (run R22), and the longest (``coalesce``) took 25.9 s
-against 0.7 s. On the release's final netlist the runs took 6.7 times as
-long as on its synthesized one, so the patched bench is expected to take
-about 2,000 s on the ECO database, with ``coalesce`` near 220 s a run. That
-is an estimate, and the gate-level runs of the final netlist have not been
-made.
+On R26's database the clock report finds every SRAM and register within
+limits (latest register 341.7 ps at SS, port registers 331.2 ps, register
+spread 60.3 ps at SS and 43.1 ps at FF), all 16 chains shift with the new
+lengths (20,144 flops), the four-state reset simulation of the patched RTL
+passes, SLVT cells are 11.6% and hold buffers 8.26% of the cell area, and
+the outline and utilization (58.8%) are unchanged (``make eco-checks``).

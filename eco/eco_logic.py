@@ -1010,6 +1010,7 @@ slack = group_timing()
 for name in sorted(slack, key=slack.get)[:5]:
     print(f"eco: net {name}: {net_length(block.findNet(name)):.1f} um, setup slack {slack[name]:.1f} ps at its driver")
 design.evalTclString("check_placement")
+print(f"eco: {sites.connect_supplies(block, new_insts)} supply pins of new cells connected")
 Path(f"{report}.placement").write_text("".join(f"{name} {distance / block.getDbUnitsPerMicron():.2f} um "
                                                f"{crossing} crossings\n" for name, distance, crossing in placed_report))
 print(f"eco: new cells placed on sites clear of kept M1, V1 and M2 wires, at most "

@@ -48,6 +48,7 @@ if added:
         print(f"eco_repair: {name} placed {distance / block.getDbUnitsPerMicron():.2f} um from its site, "
               f"{crossing} kept M2 crossings over its pins")
 design.evalTclString("check_placement")
+print(f"eco_repair: {sites.connect_supplies(block, added)} supply pins of new cells connected")
 
 # ---- Changed nets -----------------------------------------------------------
 with open(f"{report}.nets", "w") as listing:

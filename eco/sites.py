@@ -188,3 +188,22 @@ def place(block, cells, kept, radius):
         row["taken"].sort()
         report.append((inst.getName(), distance, crossing))
     return report
+
+
+def connect_supplies(block, insts):
+    """Connect the supply pins of new cells to VDD and VSS.
+
+    Run R26's new flops, named with escaped brackets, kept their supply
+    pins on no net, and sign-off's IR check could not count their current.
+    """
+    nets = {"POWER": block.findNet("VDD"), "GROUND": block.findNet("VSS")}
+    if None in nets.values():
+        raise ValueError("no VDD or VSS net")
+    connected = 0
+    for inst in insts:
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind in nets and iterm.getNet() is None:
+                iterm.connect(nets[kind])
+                connected += 1
+    return connected

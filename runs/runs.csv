@@ -28,3 +28,5 @@ R22c,nqe,cts-trial,-9.0,,2.2,0,,,,10ab196,r22_tree_trials.rst
 R22,nqe,signoff,10.4,0.0,2.1,0,0,14804,65711,7807dc1,r22_closing_run.rst
 R23,nqe,signoff,10.4,0.0,2.1,0,0,14804,65711,a8a6bdb,r23_release_1_2.rst
 R24,nqe-eco,eco-route,10.4,0.0,1.4,0,0,,,f03a299,r24_eco_stage.rst
+R25,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,,45aa1b9,r25_eco_placement.rst
+R26,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,,b867436,r26_eco_signoff.rst

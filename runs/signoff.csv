@@ -19,13 +19,14 @@ nqe_eco_coalesce,bench_command_latency,9
 nqe_eco_coalesce,bench_completion_latency,10
 nqe_eco_coalesce,bench_cycles_per_command,6.5
 nqe_eco_coalesce,bench_cycles_per_completion,6.43
-nqe_eco_coalesce,cell_area_um2,14810.7
+nqe_eco_coalesce,cell_area_um2,14810.6
 nqe_eco_coalesce,core_area_um2,47686.2
 nqe_eco_coalesce,die_area_um2,49792.2
 nqe_eco_coalesce,excepted_endpoints,0
 nqe_eco_coalesce,exceptions,2
 nqe_eco_coalesce,hold_slack_ns,0.002106
 nqe_eco_coalesce,period_ns,1.176
+nqe_eco_coalesce,power_mw,77.0326
 nqe_eco_coalesce,setup_slack_ns,0.010395
 nqe_eco_coalesce,synth_cells,66068
 nqe_eco_coalesce,timed_endpoints,86797

@@ -136,25 +136,45 @@ tests (`make eco-model-tests`) and the bench's twelve runs (`make
 eco-bench`, sign-off configuration signoff/nqe_eco_coalesce.toml with its
 locked limits), and CI runs both.
 
-The ECO stages run on release 1.2's final database (eco/eco.mk, run R24,
-runs/r24_eco_stage.rst). `make eco-logic` finds the changed logic by
-simulating the database and the patched netlist on the same random
-patterns: 280 endpoints changed, one substitution point mends 273 of them,
-and the stage adds 48 cells (7 scan flops of the prescaler), removes 4 dead
-cells, places the new cells on sites clear of the kept wires, stitches the
-new flops into chains 2, 7, 8 and 9 and then agrees with the patched
-netlist at all 42,809 endpoints. `make eco-repair` adds 6 hold buffers,
-`make eco-route` routes the 74 changed nets with no marker and no kept wire
-moved (23.9 minutes, 37.1 GB), and `make eco-setup` and `make eco-route2`
-repair the new logic's long nets (17 buffers) and route them again, to
-setup 10.4 ps at SS and hold 1.4 ps at FF on the flow's extraction. A
-sign-off run of the logic, layout, decks and timing groups of the ECO's
-configuration on that database passed equivalence with the patched
-netlist, slack in every mode and corner, clocks and DRC, and failed LVS and
-routing (24 nets open) and parasitics. The opens are kept nets that gained a new cell's input,
-which the logic stage did not list for routing. The stage now lists every
-net whose pins changed (92 instead of 69), which has not been routed yet,
-so release 1.3 is not built.
+The ECO stages run on release 1.2's final database (eco/eco.mk; runs
+R24, R25 and R26, runs/r24_eco_stage.rst, runs/r25_eco_placement.rst,
+runs/r26_eco_signoff.rst; ECO notice, section 4). The figures below are
+those of run R26 (commit b867436):
+
+- `make eco-logic` finds the changed logic by simulating the database and
+  the patched netlist on the same random patterns. 280 endpoints changed,
+  and one substitution point mends 273 of them. The stage adds 48 cells (7
+  scan flops of the prescaler) and removes 4 dead cells. It places the new
+  cells as a group by timing, on sites clear of the kept wires, and moves
+  inputs on buffer trees off their roots. It spreads the new flops over 4
+  ungated clock leaves and stitches them into chains 8 and 9. It then
+  agrees with the patched netlist at all 42,809 endpoints.
+- `make eco-repair` adds 4 hold buffers, and `make eco-route` routes the
+  99 changed nets with no marker (20.4 minutes, 36.9 GB).
+- `make eco-setup` buffers the two reset leaves that the new cells
+  overloaded (4 buffers), and `make eco-route2` routes those 6 nets again
+  (18.8 minutes).
+- On the flow's extraction: setup 10.4 ps at SS, hold 2.1 ps at FF, no
+  pin over the slew limit. 47 kept nets are rerouted, all listed, with 56
+  new nets and 56 cells added. No kept net was moved by the router.
+
+Run R26's whole sign-off run of signoff/nqe_eco_coalesce.toml gave
+**SIGNOFF FAIL**, so release 1.3 is not signed off and `v1.3` is not
+tagged. `frozen`, `lvs`, `parasitics`, `equiv`, `slack`, `clocks`,
+`gatesim` and `power` passed, among others, but `grid` and `ir` failed:
+the 7 new flops' supply pins are on no net. The logic and repair stages now connect every
+new cell's supply pins, which has not been run (ECO notice, section 6).
+The clock report and every own check pass on R26's database (`make
+eco-checks`): latest register 341.7 ps at SS, 16 of 16 chains shift with
+the new lengths, SLVT 11.6%, hold buffers 8.26%.
+
+![ECO cells of run R25 and the wires of its routed nets](runs/r25_eco.png)
+
+The picture (`make eco-image`) shows run R25's routed ECO database in the
+window that holds the ECO's cells. New and changed cells are red, kept
+cells grey, SRAMs blue, and the wires of every net that the ECO routed are
+coloured by layer. Run R26 differs from R25 only in the new flops' names
+and clock leaves, the buffers and the nets that they changed.
 
 ## RTL freeze
 
@@ -171,8 +191,8 @@ rerun at 9af5907), which run R23 (fresh clone of a8a6bdb, release 1.2)
 repeated exactly, unless another run is named. Commits after a8a6bdb change
 documents, run records and the layout pictures, and add the coalescing-time
 ECO's patch, its patched copy, its bench and its stages (eco/eco.mk), which
-no stage of the base's chain uses. ECO figures are from run R24 (commits
-68ce2f6 to f03a299, and the sign-off run of its database).
+no stage of the base's chain uses. ECO figures are from run R26 (the
+working checkout at commit b867436, and the sign-off run of its database).
 
 Closed:
 
@@ -244,36 +264,30 @@ Closed:
 - Continuous integration (`make ci`): reference model tests, bench with
   coverage and mutants, the patched copy's model tests and bench with the
   bad case of the patch, the lean placement with its checks, the early
-  sign-off run and the own checks. A clean clone at 9554136 passed with an
+  sign-off run and the own checks. A clean clone at b867436 passed with an
   empty HOME (ci: 8 passed, 0 failed, on 5 cores beside other runs); the
-  commits after it change only documents and run records.
+  commits after it change only documents, run records and the ECO's views.
 
 Open (no check of release 1.2 misses; these are weaknesses and work not
 done, listed so that they are not lost):
 
-- Release 1.3 (coalescing-time ECO) is not built. The patch, the patched
-  copy's bench and model tests, the ECO notice, the ECO's configuration
-  (`[frozen]` table and size goals) and every ECO stage exist, and run R24
-  took them to a GDS. Its database fails sign-off's LVS (24 kept nets
-  open, where the logic stage added a new cell's input or a new flop's
-  clock without listing the net for routing) and parasitics. The stage now
-  lists every net whose pins changed (92 nets at the logic stage instead
-  of 69), but the chain has not run again. Sign-off counted 71 cells
-  added, 4 removed and 102 nets rerouted, within the goals of 80, 10 and
-  120; the 24 nets would take the rerouted nets to about 126, above the
-  goal, unless the next run needs fewer repair buffers. The clock report and every own
-  check passed on R24's ECO database; its views and its whole sign-off run
-  are not done. The patched bench took 301 s for its 48 gate-level runs on the
-  patched synthesized netlist (106 s for the release), and is expected to
-  take about 2,000 s on the final netlist (ECO notice, section 6).
+- Release 1.3 (coalescing-time ECO) is not signed off. Run R26's database
+  fails sign-off's `grid` and `ir` checks on the 7 new flops' unconnected
+  supply pins; the fix in the logic and repair stages has not been run, and
+  the chain (about 1 hour 40 minutes with sign-off) must run again. The
+  views of R26 are committed under eco/views and will change with the next
+  database. From a fresh clone, `make signoff` of the base and the ECO's
+  sign-off have not been run for release 1.3.
 - The ECO's logic stage matches logic by random simulation. A false match
   between two functions that differ only on rare patterns would pass the
-  stage and is left to sign-off's equivalence check, which passed on run
-  R24's ECO database.
-- The ECO's new cells take sites clear of the kept wires, some of them up
-  to 30 um from their logic, which costs 17 repair buffers and a second
-  route. The router still tiles the whole die for each route (about 37 GB
-  and 21 to 24 minutes at 12 threads).
+  stage and is left to sign-off's equivalence check, which passed on the
+  ECO databases of runs R24 and R25.
+- The ECO's taps on buffer trees are chosen before the group of new cells
+  settles. In runs R25 and R26 the wires to the reset leaves came out long,
+  71 pins read over the slew limit after the first route, and the setup
+  stage needed 4 buffers and a second route. The router still tiles the
+  whole die for each route (about 37 GB and 19 to 21 minutes at 12
+  threads).
 - The bench of the patched copy found two gaps in the datasheet that the
   patch does not close. A completion is counted a few cycles after its
   `hwr_` transfer, through the coalescer's posted FIFO, so a reset within
@@ -355,7 +369,8 @@ model` installs the Debian package `rumur`.
 | `make eco-logic`, `eco-repair`, `eco-route` | ECO on release 1.2's final database: changed logic, hold repair, route of the changed nets, under build/eco_coalesce/flow |
 | `make eco-setup`, `eco-route2`, `eco-final` | setup and slew repair of the routed ECO, second route, fill and GDS |
 | `make eco-checks`, `make test-eco-logic` | clock report and own checks on the ECO database, and the logic stage's bad case |
-| `make eco-views`, `make eco-signoff`    | the ECO's views and its whole sign-off run (not run yet) |
+| `make eco-views`, `make eco-signoff`    | the ECO's views and its whole sign-off run |
+| `make eco-image`                        | picture of the ECO's cells and routed nets (runs/r25_eco.png) |
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Run R22 started from an empty build folder in
