@@ -170,3 +170,4 @@ include checks.mk
 include flow/backend.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/report.mk
