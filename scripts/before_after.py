@@ -132,7 +132,12 @@ def main():
         if fmt is None:
             table.append((label, b, a, ""))
         else:
-            table.append((label, fmt.format(b), fmt.format(a), ("+" if a > b else "") + fmt.format(a - b) if a != b else "0"))
+            change = fmt.format(a - b)
+            if float(change.replace(",", "")) == 0:
+                change = "0"
+            elif a > b:
+                change = "+" + change
+            table.append((label, fmt.format(b), fmt.format(a), change))
     widths = [max(len(str(r[i])) for r in table) for i in range(4)]
     rule = "  ".join("=" * w for w in widths)
     out = ["   " + rule]
