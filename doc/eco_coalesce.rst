@@ -197,7 +197,10 @@ no kept M2 wire crosses a new pin.
 4.4 Repair and route
 --------------------
 
-The figures below are those of run R26.
+The figures below are those of run R26, which run R27 repeated with every
+new cell's supply pins connected (section 6). R27's routes took 22.1 and
+20.8 minutes at 12 threads (37.2 and 36.9 GB), the second beside other
+stages.
 
 Hold is repaired on the base's extracted parasitics before routing, with
 the new nets loaded by their length. Repair aims at a margin of 2 ps, below
@@ -230,9 +233,10 @@ buffers are 8.26% of the cell area.
 4.5 Size
 --------
 
-The following table gives the size of the ECO.
+The following table gives the size of the ECO. Runs R26 and R27 give the
+same figures.
 
-.. table:: ECO size, run R26 (flow figures)
+.. table:: ECO size, runs R26 and R27 (flow figures)
 
    ==============================  ========  ===========
    Figure                          ECO       Goal
@@ -247,7 +251,21 @@ The following table gives the size of the ECO.
 The 56 cells are 7 scan flops, 41 logic cells, 4 hold buffers and 4 slew
 buffers.
 
-4.6 Integration notes
+4.6 Before and after
+--------------------
+
+``make eco-compare`` reads the sign-off report, the clock report and the
+cell mix of the base and of the ECO'd block, and ``make eco-signoff`` ends
+with it. Against run R23's reports, run R27's database has 52 more cells
+(89,418 to 89,470) and 7.0 um2 more cell area (14,803.6 to 14,810.6 um2),
+the same setup slack at SS (10.4 ps) and hold slack at FF (2.1 ps), the
+latest register at 341.7 ps instead of 335.5 ps at SS, a register spread
+of 60.3 ps instead of 54.7 ps at SS (43.1 and 42.8 ps at FF), the same
+static drop (1.95% and 1.94%) and 77.03 mW of power at TT instead of
+76.84 mW. Run R28, in which both databases are built from a fresh clone,
+gives the whole table in its run record.
+
+4.7 Integration notes
 ---------------------
 
 - Function: the time threshold of the coalescing settings packet counts
@@ -256,11 +274,13 @@ buffers.
 - Scan: chain 8 is 1,263 flops and chain 9 is 1,261, and both now deliver
   the complement of what was shifted in (section 4.2). The other 14 chains
   are as in release 1.2. Test patterns must be generated again.
-- Port timing: run R25's models differed from release 1.2's in no arc
-  by more than 0.9 ps at either corner or in either mode. The
-  largest changes are +0.87 ps on the clock tree's shortest path at SS and
-  -0.48 ps on an input's setup. Run R26's models, now in eco/views, were
-  not compared arc by arc. Pins, pin order and outline are unchanged.
+- Port timing: ``make eco-lib-diff`` compares the committed timing models
+  of the ECO (eco/views) with release 1.2's (views/) arc by arc. In the
+  slow models the clock's max_clock_tree_path grows by 5.93 ps (rise) and
+  3.71 ps (fall), since the latest register is now a prescaler flop
+  (341.7 ps against 335.5 ps); no other arc moves by more than 1.53 ps. In
+  the fast models no arc moves by more than 0.84 ps. Pins, pin order and
+  outline are unchanged.
 
 5. Documents and releases
 =========================
@@ -303,17 +323,25 @@ chain again with both fixed.
 Run R26's whole sign-off run (runs/r26_eco_signoff.rst) passed
 ``parasitics``, ``lvs``, ``frozen``, ``equiv``, ``slack``, ``power`` and
 the other checks that had failed or passed in R25, as listed in its run
-record, but failed ``grid`` and ``ir``: the 7 new flops' supply pins are on
-no net, so the grid check counts 14 supply pins unconnected and the IR
-check cannot count their current. The other new cells' supply pins are
-connected, and why the flops' are not was not traced. The logic and repair
-stages now connect the supply pins of every new cell to VDD and VSS
-(eco/sites.py, ``connect_supplies``), which has not been run. Release 1.3
-is therefore not signed off and not tagged.
+record, but failed ``grid`` and ``ir``: the 7 new flops' supply pins were
+on no net. The logic and repair stages now connect the VDD and VSS pins of
+every cell that they add (eco/sites.py, ``connect_supplies``). In run R27
+(runs/r27_eco_supplies.rst) the logic stage connected 96 supply pins, those
+of all 48 of its cells, and the two repair stages 8 each. Why R26's
+sign-off named only the flops was not traced.
 
-On R26's database the clock report finds every SRAM and register within
-limits (latest register 341.7 ps at SS, port registers 331.2 ps, register
-spread 60.3 ps at SS and 43.1 ps at FF), all 16 chains shift with the new
-lengths (20,144 flops), the four-state reset simulation of the patched RTL
-passes, SLVT cells are 11.6% and hold buffers 8.26% of the cell area, and
-the outline and utilization (58.8%) are unchanged (``make eco-checks``).
+Run R27's sign-off run gave **SIGNOFF PASS** with 30 checks passed,
+``grid`` (7 of 7 items), ``ir`` (1.949% on VDD, 1.944% on VSS), ``frozen``,
+``goals``, ``lvs`` and ``equiv`` among them. On its database the clock
+report finds every SRAM and register within limits (latest register
+341.7 ps at SS, port registers 331.2 ps, register spread 60.3 ps at SS and
+43.1 ps at FF), all 16 chains shift with the new lengths (20,144 flops),
+the four-state reset simulation of the patched RTL passes, SLVT cells are
+11.6% and hold buffers 8.26% of the cell area, and the outline and
+utilization (58.8%) are unchanged (``make eco-checks``).
+
+Run R28 builds release 1.3 from a fresh clone with an empty build folder:
+``make signoff`` of the base, and then, in the same clone brought to the
+release commit, ``make eco-signoff``, which runs the ECO chain, its
+sign-off, the clock report, the own checks, the model comparison and the
+before-and-after reports. Its run record gives the result.

@@ -208,7 +208,9 @@ eco-final: $(ECO_FLOW)/$(ECO_ROUTED).odb
 # The ECO's own sign-off configuration, with the clock report, the own checks
 # and the model comparison run on the ECO database as make signoff runs them
 # on the base. The scan shift simulation takes the chain list that the logic
-# stage traced, and the four-state reset simulation the patched RTL.
+# stage traced, and the four-state reset simulation the patched RTL. It ends
+# with the before-and-after reports (eco/report.mk), which read the base's
+# sign-off run and checks: run make signoff first.
 ECO_SIGNOFF := build/signoff/eco_coalesce
 ECO_CHECKS  := $(ECO_DIR)/checks
 ECO_VARS    := FLOW_DIR=$(ECO_FLOW) ROUTED_DB=$(ECO_ROUTED) DESIGN_JSON=$(ECO_COPY)/design.json CHECKS_DIR=$(ECO_CHECKS) \
@@ -234,6 +236,9 @@ eco-signoff: eco-views
 	    $(MAKE) --no-print-directory test-eco-logic || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) views-compare || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) test-views-compare || status=1; \
+	    $(MAKE) --no-print-directory eco-compare > $(ECO_DIR)/before_after.txt || status=1; cat $(ECO_DIR)/before_after.txt; \
+	    $(MAKE) --no-print-directory eco-lib-diff > $(ECO_DIR)/lib_diff.txt || status=1; cat $(ECO_DIR)/lib_diff.txt; \
+	    $(MAKE) --no-print-directory test-eco-reports || status=1; \
 	    exit $$status
 
 # Bad case of the logic stage: one reconnected pin goes back to its old net,

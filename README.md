@@ -15,18 +15,27 @@ in blue, the standard-cell rows in light grey, the signal pins of the south
 edge in purple, the M9 and M8 power straps in tan and the clock trunk on M6
 and M7 in red above the lighter clock tree.
 
-The block is **signed off**, and release 1.2 (commit a8a6bdb, tag `v1.2`)
-is its hand-off. Run R23 ran `make signoff SIGNOFF_FLAGS=--record` in a
-fresh clone of a8a6bdb with an empty build folder, from synthesis to GDS,
-the views, the whole sign-off run, the clock report, the own checks and the
-comparison of the timing models with sign-off. The sign-off command gives
-**SIGNOFF PASS** (28 checks passed) on that run's final database, with
-setup +10.4 ps at SS, hold +2.1 ps at FF, no pin over the slew limit and
-static drop under 2%, and every one of the project's own scripts passes:
-the clock report finds every register within 350 ps of insertion at SS
-(latest 335.5 ps, port registers 330.6 ps) and every SRAM within limits.
-The committed timing models of both modes read no port above sign-off's
-slack and at most 0.1 ps below it.
+The block is **signed off**. Release 1.3 is its hand-off: release 1.2's
+database with one functional ECO, in which the coalescing time threshold
+counts in NVMe's unit of 100 us instead of 1,024 cycles (section
+"Coalescing-time ECO (release 1.3)"). The ECO chain on release 1.2's final
+database (run R27) gives **SIGNOFF PASS** of its own configuration,
+signoff/nqe_eco_coalesce.toml, with 30 checks passed, `frozen`, `goals`,
+`lvs`, `equiv`, `grid` and `ir` among them, and the clock report and every
+own check pass on the ECO'd database. Run R28 builds the release from a
+fresh clone (section "Releases").
+
+Release 1.2 (commit a8a6bdb, tag `v1.2`) is the base. Run R23 ran `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of a8a6bdb with an empty
+build folder, from synthesis to GDS, the views, the whole sign-off run, the
+clock report, the own checks and the comparison of the timing models with
+sign-off. The sign-off command gives **SIGNOFF PASS** (28 checks passed) on
+that run's final database, with setup +10.4 ps at SS, hold +2.1 ps at FF,
+no pin over the slew limit and static drop under 2%, and every one of the
+project's own scripts passes: the clock report finds every register within
+350 ps of insertion at SS (latest 335.5 ps, port registers 330.6 ps) and
+every SRAM within limits. The committed timing models of both modes read no
+port above sign-off's slack and at most 0.1 ps below it.
 
 ![Placed cells of run R22 by unit, SRAMs by role](runs/nqe_units.png)
 
@@ -46,51 +55,70 @@ parasitics extracted from the routed database, all with 35 ps uncertainty,
 5% derates and 10% on the SRAMs. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
-The following table gives each target with its measured figure.
+The following table gives each target with its measured figure, for
+release 1.2 and for release 1.3, the ECO'd block (run R27, the working
+checkout at commit 560da49 on run R23's final database). Release 1.3's
+bench passed sign-off's bench and mutants checks (28 of 30 caught) on the
+patched RTL, but its cycle figures were not read from that run; stages
+before the ECO are release 1.2's.
 
-| Target                                     | Goal           | Measured            | Run                  |
-|--------------------------------------------|----------------|---------------------|----------------------|
-| Cycles per command issued, sustained       | at most 8      | 6.50                | R22 sign-off bench   |
-| Cycles per completion posted, sustained    | at most 8      | 6.43                | R22 sign-off bench   |
-| Last read beat to command IU               | at most 10     | 9 cycles            | R22 sign-off bench   |
-| Response IU to completion write request    | at most 12     | 10 cycles           | R22 sign-off bench   |
-| RTL coverage, lines and branches           | 90%, 90%       | 99.4%, 98.6%        | R22 sign-off coverage |
-| Mutants caught, all and control            | 85%, 70%       | 93.3%, 100%         | R22 sign-off mutants |
-| Standard cells                             | about 48,000   | 65,711 synthesized  | R22 synthesis        |
-| Starting utilization                       | 53%            | 52.9%               | R22 outline          |
-| Die outline (frozen)                       | 349.272 x 142.560 um | 49,792.2 um2  | R22 sign-off goals   |
-| Setup at SS, placed                        | met            | +3.0 ps             | R22 placement        |
-| Register clock spread, placement RC        | 80 ps          | 48.1 ps             | R22 clock tree       |
-| Clock insertion, placement RC              | at most 350 ps | 319.8 ps latest     | R22 clock tree       |
-| Global route overflow                      | 0              | 0                   | R22 global route     |
-| Setup at SS, global route, repaired        | met            | +13.9 ps            | R22 global route     |
-| Hold at FF, global route, repaired         | met            | +2.2 ps             | R22 global route     |
-| Hold buffer area                           | under 10%      | 8.27%               | R22 cell mix         |
-| Router markers after detailed routing      | 0              | 0                   | R22 detailed route   |
-| Setup at SS, routed, before ECO            | met            | -36.3 ps            | R22 detailed route   |
-| Hold at FF, routed, before ECO             | met            | -4.8 ps             | R22 detailed route   |
-| Setup at SS, routed                        | met            | +10.4 ps            | R22 sign-off         |
-| Hold at FF, routed                         | met            | +2.1 ps             | R22 sign-off         |
-| Pins over the slew limit, routed           | 0              | 0 (0.315 ns worst at SS) | R22 sign-off    |
-| Clock pins over 60 ps slew at TT           | 0              | 0 (50.9 ps worst)   | R22 sign-off         |
-| Register clock spread, routed              | 80 ps          | 54.7 ps SS, 42.8 ps FF | R22 clock report  |
-| SRAM insertion, routed                     | at most 350 ps | 307.5 ps at SS (worst) | R22 clock report  |
-| SRAM skew to the registers, routed         | at most 80 ps  | 60.4 ps SS, 45.5 ps FF (worst) | R22 clock report |
-| Register insertion, routed, late arrival   | at most 350 ps | 335.5 ps at SS (port registers 330.6 ps) | R22 clock report |
-| Port register skew, routed                 | sign-off       | 27.0 ps at SS       | R22 sign-off clocks  |
-| SLVT share of cells                        | at most 35%    | 11.6%               | R22 cell mix         |
-| Utilization, final                         |                | 58.8%               | R22 outline          |
-| Static IR drop, VDD and VSS                | at most 3%     | 1.95%, 1.94%        | R22 sign-off ir      |
-| Power at TT, workload activity             |                | 76.8 mW             | R22 sign-off power   |
-| Cell area, routed                          |                | 14,804 um2          | R22 sign-off         |
-| Sign-off verdict                           | SIGNOFF PASS   | SIGNOFF PASS, 28 checks | R22, R23 sign-off |
-| Timing model ports above sign-off          | none           | 0 of 9,120, at most 0.1 ps below | R23 views-compare |
+| Target | Goal | Release 1.2 | Run | Release 1.3 (ECO, run R27) |
+|---|---|---|---|---|
+| Cycles per command issued, sustained | at most 8 | 6.50 | R22 sign-off bench | not read |
+| Cycles per completion posted, sustained | at most 8 | 6.43 | R22 sign-off bench | not read |
+| Last read beat to command IU | at most 10 | 9 cycles | R22 sign-off bench | not read |
+| Response IU to completion write request | at most 12 | 10 cycles | R22 sign-off bench | not read |
+| RTL coverage, lines and branches | 90%, 90% | 99.4%, 98.6% | R22 sign-off coverage | not read |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | R22 sign-off mutants | 93.3% (28 of 30), control not read |
+| Standard cells | about 48,000 | 65,711 synthesized | R22 synthesis | as release 1.2 |
+| Starting utilization | 53% | 52.9% | R22 outline | as release 1.2 |
+| Die outline (frozen) | 349.272 x 142.560 um | 49,792.2 um2 | R22 sign-off goals | unchanged (frozen passes) |
+| Setup at SS, placed | met | +3.0 ps | R22 placement | release 1.2's stage |
+| Register clock spread, placement RC | 80 ps | 48.1 ps | R22 clock tree | release 1.2's stage |
+| Clock insertion, placement RC | at most 350 ps | 319.8 ps latest | R22 clock tree | release 1.2's stage |
+| Global route overflow | 0 | 0 | R22 global route | release 1.2's stage |
+| Setup at SS, global route, repaired | met | +13.9 ps | R22 global route | release 1.2's stage |
+| Hold at FF, global route, repaired | met | +2.2 ps | R22 global route | release 1.2's stage |
+| Hold buffer area | under 10% | 8.27% | R22 cell mix | 8.26% |
+| Router markers after detailed routing | 0 | 0 | R22 detailed route | 0 |
+| Setup at SS, routed, before ECO | met | -36.3 ps | R22 detailed route | release 1.2's stage |
+| Hold at FF, routed, before ECO | met | -4.8 ps | R22 detailed route | release 1.2's stage |
+| Setup at SS, routed | met | +10.4 ps | R22 sign-off | +10.4 ps |
+| Hold at FF, routed | met | +2.1 ps | R22 sign-off | +2.1 ps |
+| Pins over the slew limit, routed | 0 | 0 (0.315 ns worst at SS) | R22 sign-off | 0 |
+| Clock pins over 60 ps slew at TT | 0 | 0 (50.9 ps worst) | R22 sign-off | 0 (50.9 ps worst) |
+| Register clock spread, routed | 80 ps | 54.7 ps SS, 42.8 ps FF | R22 clock report | 60.3 ps SS, 43.1 ps FF |
+| SRAM insertion, routed | at most 350 ps | 307.5 ps at SS (worst) | R22 clock report | within limits (figures not kept) |
+| SRAM skew to the registers, routed | at most 80 ps | 60.4 ps SS, 45.5 ps FF (worst) | R22 clock report | within limits (figures not kept) |
+| Register insertion, routed, late arrival | at most 350 ps | 335.5 ps at SS (port registers 330.6 ps) | R22 clock report | 341.7 ps at SS (port registers 331.2 ps) |
+| Port register skew, routed | sign-off | 27.0 ps at SS | R22 sign-off clocks | 27.3 ps at SS |
+| SLVT share of cells | at most 35% | 11.6% | R22 cell mix | 11.6% |
+| Utilization, final |  | 58.8% | R22 outline | 58.8% |
+| Static IR drop, VDD and VSS | at most 3% | 1.95%, 1.94% | R22 sign-off ir | 1.95%, 1.94% |
+| Power at TT, workload activity |  | 76.8 mW | R22 sign-off power | 77.0 mW |
+| Cell area, routed |  | 14,804 um2 | R22 sign-off | 14,811 um2 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R22, R23 sign-off | SIGNOFF PASS, 30 checks |
+| Timing model ports above sign-off | none | 0 of 9,120, at most 0.1 ps below | R23 views-compare | not read |
 
 The planned 48,000 cells were corrected to the first synthesis in the
 specification (section 11). The largest item is the per-queue command
 sequence number file of 8,192 flip-flops.
 
 ## Releases
+
+Release 1.3 is the coalescing-time ECO on release 1.2's final database. It
+changes no file of rtl/, tb/, model/, doc/ or the base's flow stages: the
+change is the patch eco/coalesce.patch, the ECO stages of eco/eco.mk, its
+sign-off configuration and its views under eco/views. Run R27 (working
+checkout, commit 560da49) gave SIGNOFF PASS with 30 checks passed
+(runs/r27_eco_supplies.rst). Run R28 is the release run: `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, at
+commit 3dded57, and then, in the same clone brought forward to the release
+commit, `make eco-signoff SIGNOFF_FLAGS=--record`. The commits between the
+two change documents, run records and the ECO's make recipe only, so the
+base's stages and its sign-off inputs are the same at both. R28's result is
+recorded after the release commit; `v1.3` is tagged only if both parts
+pass.
 
 Release 1.2 is tagged `v1.2` (commit a8a6bdb). It changes the hand-off views
 and their documents only: rtl/, the flow's stages and the final database
@@ -123,9 +151,9 @@ the clock report missed the insertion limit on late arrivals (port
 registers 361.4 ps, latest register 375.1 ps), so release 1.0 was not
 signed off.
 
-## Coalescing-time ECO (release 1.3, in progress)
+## Coalescing-time ECO (release 1.3)
 
-Release 1.3 is to be the first change that the signed-off block takes as an
+Release 1.3 is the first change that the signed-off block takes as an
 ECO: the coalescing time threshold counts in NVMe's unit of 100 us (84,992
 cycles at 850 MHz) instead of 1,024 cycles (ECO notice,
 doc/eco_coalesce.rst). The change is one patch, eco/coalesce.patch, of the
@@ -136,10 +164,11 @@ tests (`make eco-model-tests`) and the bench's twelve runs (`make
 eco-bench`, sign-off configuration signoff/nqe_eco_coalesce.toml with its
 locked limits), and CI runs both.
 
-The ECO stages run on release 1.2's final database (eco/eco.mk; runs
-R24, R25 and R26, runs/r24_eco_stage.rst, runs/r25_eco_placement.rst,
-runs/r26_eco_signoff.rst; ECO notice, section 4). The figures below are
-those of run R26 (commit b867436):
+The ECO stages run on release 1.2's final database (eco/eco.mk; runs R24
+to R27, runs/r24_eco_stage.rst to runs/r27_eco_supplies.rst; ECO notice,
+section 4). The figures below are those of run R26 (commit b867436), which
+run R27 (commit 560da49) repeated with every new cell's supply pins
+connected:
 
 - `make eco-logic` finds the changed logic by simulating the database and
   the patched netlist on the same random patterns. 280 endpoints changed,
@@ -147,26 +176,30 @@ those of run R26 (commit b867436):
   scan flops of the prescaler) and removes 4 dead cells. It places the new
   cells as a group by timing, on sites clear of the kept wires, and moves
   inputs on buffer trees off their roots. It spreads the new flops over 4
-  ungated clock leaves and stitches them into chains 8 and 9. It then
-  agrees with the patched netlist at all 42,809 endpoints.
+  ungated clock leaves, stitches them into chains 8 and 9 and connects
+  every new cell's supply pins. It then agrees with the patched netlist at
+  all 42,809 endpoints.
 - `make eco-repair` adds 4 hold buffers, and `make eco-route` routes the
-  99 changed nets with no marker (20.4 minutes, 36.9 GB).
+  99 changed nets with no marker (R27: 22.1 minutes, 37.2 GB at 12
+  threads).
 - `make eco-setup` buffers the two reset leaves that the new cells
   overloaded (4 buffers), and `make eco-route2` routes those 6 nets again
-  (18.8 minutes).
+  (R27: 20.8 minutes, 36.9 GB).
 - On the flow's extraction: setup 10.4 ps at SS, hold 2.1 ps at FF, no
   pin over the slew limit. 47 kept nets are rerouted, all listed, with 56
   new nets and 56 cells added. No kept net was moved by the router.
 
-Run R26's whole sign-off run of signoff/nqe_eco_coalesce.toml gave
-**SIGNOFF FAIL**, so release 1.3 is not signed off and `v1.3` is not
-tagged. `frozen`, `lvs`, `parasitics`, `equiv`, `slack`, `clocks`,
-`gatesim` and `power` passed, among others, but `grid` and `ir` failed:
-the 7 new flops' supply pins are on no net. The logic and repair stages now connect every
-new cell's supply pins, which has not been run (ECO notice, section 6).
-The clock report and every own check pass on R26's database (`make
+Run R27's whole sign-off run of signoff/nqe_eco_coalesce.toml gave
+**SIGNOFF PASS** with 30 checks passed; `grid` and `ir`, which failed on
+R26's unconnected flop supplies, pass (drop 1.949% on VDD, 1.944% on VSS).
+The clock report and every own check pass on R27's database (`make
 eco-checks`): latest register 341.7 ps at SS, 16 of 16 chains shift with
-the new lengths, SLVT 11.6%, hold buffers 8.26%.
+the new lengths (chains 8 and 9 of 1,263 and 1,261 flops, both inverted),
+SLVT 11.6%, hold buffers 8.26%. `make eco-compare` gives the
+before-and-after table of the base and the ECO'd block, and `make
+eco-lib-diff` compares the timing models arc by arc: the clock's
+max_clock_tree_path at SS grows by 5.93 ps, and no other arc moves by more
+than 1.53 ps at SS or 0.84 ps at FF (ECO notice, section 4.7).
 
 ![ECO cells of run R25 and the wires of its routed nets](runs/r25_eco.png)
 
@@ -190,9 +223,10 @@ The figures below come from run R22 (fresh clone of commit 7807dc1, sign-off
 rerun at 9af5907), which run R23 (fresh clone of a8a6bdb, release 1.2)
 repeated exactly, unless another run is named. Commits after a8a6bdb change
 documents, run records and the layout pictures, and add the coalescing-time
-ECO's patch, its patched copy, its bench and its stages (eco/eco.mk), which
-no stage of the base's chain uses. ECO figures are from run R26 (the
-working checkout at commit b867436, and the sign-off run of its database).
+ECO's patch, its patched copy, its bench, its stages (eco/eco.mk) and its
+reports (eco/report.mk), which no stage of the base's chain uses. ECO
+figures are from runs R26 and R27 (the working checkout at commits b867436
+and 560da49, and the sign-off runs of their databases).
 
 Closed:
 
@@ -261,6 +295,13 @@ Closed:
   hold buffers 8.27%), outline (58.8% final utilization), the supply feed
   points (27 and 30 points agree) and the clock report. Each own check has
   a bad case, and each rejected it in this run.
+- Release 1.3, the coalescing-time ECO (R27): SIGNOFF PASS of
+  signoff/nqe_eco_coalesce.toml with 30 checks passed (`frozen`, `goals`,
+  `lvs`, `equiv`, `grid`, `ir`, `mutants` among them), the clock report
+  and every own check on the ECO'd database, the views under eco/views
+  with `rebuilt` passing on them, and the before-and-after reports (`make
+  eco-compare`, `make eco-lib-diff`), whose bad cases (`make
+  test-eco-reports`) both scripts reject.
 - Continuous integration (`make ci`): reference model tests, bench with
   coverage and mutants, the patched copy's model tests and bench with the
   bad case of the patch, the lean placement with its checks, the early
@@ -268,26 +309,26 @@ Closed:
   empty HOME (ci: 8 passed, 0 failed, on 5 cores beside other runs); the
   commits after it change only documents, run records and the ECO's views.
 
-Open (no check of release 1.2 misses; these are weaknesses and work not
+Open (no check of release 1.2 or of R27's release 1.3 database misses; these are weaknesses and work not
 done, listed so that they are not lost):
 
-- Release 1.3 (coalescing-time ECO) is not signed off. Run R26's database
-  fails sign-off's `grid` and `ir` checks on the 7 new flops' unconnected
-  supply pins; the fix in the logic and repair stages has not been run, and
-  the chain (about 1 hour 40 minutes with sign-off) must run again. The
-  views of R26 are committed under eco/views and will change with the next
-  database. From a fresh clone, `make signoff` of the base and the ECO's
-  sign-off have not been run for release 1.3.
+- Release 1.3 from a fresh clone: run R28 (base at 3dded57, ECO at the
+  release commit) is recorded after the release commit, and `v1.3` is
+  tagged only if both parts pass.
+- The ECO's logic stage left the supply pins of all 48 of its new cells
+  unconnected until run R27, while run R26's sign-off named only the 7
+  flops' pins. The stages now connect them and count them; why sign-off
+  named only the flops was not traced.
 - The ECO's logic stage matches logic by random simulation. A false match
   between two functions that differ only on rare patterns would pass the
   stage and is left to sign-off's equivalence check, which passed on the
-  ECO databases of runs R24 and R25.
+  ECO databases of runs R24 to R27.
 - The ECO's taps on buffer trees are chosen before the group of new cells
   settles. In runs R25 and R26 the wires to the reset leaves came out long,
   71 pins read over the slew limit after the first route, and the setup
   stage needed 4 buffers and a second route. The router still tiles the
-  whole die for each route (about 37 GB and 19 to 21 minutes at 12
-  threads).
+  whole die for each route (about 37 GB and 19 to 22 minutes at 12
+  threads), so an ECO route must run alone on this machine.
 - The bench of the patched copy found two gaps in the datasheet that the
   patch does not close. A completion is counted a few cycles after its
   `hwr_` transfer, through the coalescer's posted FIFO, so a reset within
@@ -369,8 +410,10 @@ model` installs the Debian package `rumur`.
 | `make eco-logic`, `eco-repair`, `eco-route` | ECO on release 1.2's final database: changed logic, hold repair, route of the changed nets, under build/eco_coalesce/flow |
 | `make eco-setup`, `eco-route2`, `eco-final` | setup and slew repair of the routed ECO, second route, fill and GDS |
 | `make eco-checks`, `make test-eco-logic` | clock report and own checks on the ECO database, and the logic stage's bad case |
-| `make eco-views`, `make eco-signoff`    | the ECO's views and its whole sign-off run |
+| `make eco-views`, `make eco-signoff`    | the ECO's views, and its whole sign-off run with the clock report, own checks, model comparison and before-and-after reports (after `make signoff`) |
 | `make eco-image`                        | picture of the ECO's cells and routed nets (runs/r25_eco.png) |
+| `make eco-compare`, `make eco-lib-diff` | before-and-after table of the base and the ECO'd block, and the timing models' change arc by arc |
+| `make test-eco-reports`                 | bad cases of both reports: a report without drop, a cut model, an arc moved by 10 ps |
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Run R22 started from an empty build folder in
