@@ -287,11 +287,12 @@ gives the whole table in its run record.
 
 The change is kept as one patch, eco/coalesce.patch, of the RTL, the
 testbench, the reference model and its tests, the datasheet (sections 3.3,
-5, 13 and 14), the interface specification (sections 4.4, 6.2, 6.4 and 6.5)
-and the review table (cases EC-1 to EC-5). ``make eco-copy`` applies it to a
+5, 13 and 14), the integration notes (sections 2.1, 6 and 8.1), the models
+datasheet, the interface specification (sections 4.4, 6.2, 6.4 and 6.5) and
+the review table (cases EC-1 to EC-5). ``make eco-copy`` applies it to a
 copy of the release under build/eco_coalesce/copy. The documents in doc/
-describe release 1.2, whose database still counts in units of 1,024
-cycles, and the copy's documents describe the block after the ECO.
+describe release 1.2, whose database still counts in units of 1,024 cycles,
+and the copy's documents describe the block after the ECO.
 
 .. table:: Documents of each release
 
