@@ -256,14 +256,39 @@ buffers.
 
 ``make eco-compare`` reads the sign-off report, the clock report and the
 cell mix of the base and of the ECO'd block, and ``make eco-signoff`` ends
-with it. Against run R23's reports, run R27's database has 52 more cells
-(89,418 to 89,470) and 7.0 um2 more cell area (14,803.6 to 14,810.6 um2),
-the same setup slack at SS (10.4 ps) and hold slack at FF (2.1 ps), the
-latest register at 341.7 ps instead of 335.5 ps at SS, a register spread
-of 60.3 ps instead of 54.7 ps at SS (43.1 and 42.8 ps at FF), the same
-static drop (1.95% and 1.94%) and 77.03 mW of power at TT instead of
-76.84 mW. Run R28, in which both databases are built from a fresh clone,
-gives the whole table in its run record.
+with it. The table below is its output in run R28, in which both
+databases were built from a fresh clone (runs/r28_release_1_3.rst).
+
+.. table:: Release 1.2 and the ECO'd block, run R28
+
+   ================================  ==============================  ==============================  ======
+   Figure                            Release 1.2                     ECO                             Change
+   ================================  ==============================  ==============================  ======
+   Sign-off verdict                  SIGNOFF PASS, 28 checks passed  SIGNOFF PASS, 29 checks passed
+   Standard cells placed             89,418                          89,470                          +52
+   Cell area (um2)                   14,803.6                        14,810.6                        +7.0
+   Utilization (%)                   58.75                           58.77                           +0.01
+   Wire length (um)                  1,012,985                       1,014,229                       +1,244
+   Vias                              1,182,637                       1,183,859                       +1,222
+   Setup slack, SS (ps)              10.4                            10.4                            0
+   Hold slack, SS (ps)               16.7                            15.7                            -1.0
+   Setup slack, FF (ps)              333.7                           334.3                           +0.5
+   Hold slack, FF (ps)               2.1                             2.1                             0
+   Setup slack, scan shift, SS (ps)  5342.5                          5342.5                          0
+   Latest register, SS (ps)          335.5                           341.7                           +6.2
+   Latest port register, SS (ps)     330.6                           331.2                           +0.6
+   Register spread, SS (ps)          54.7                            60.3                            +5.6
+   Register spread, FF (ps)          42.8                            43.1                            +0.3
+   Port register skew, SS (ps)       27.0                            27.3                            +0.3
+   Worst clock slew, TT (ps)         50.9                            50.9                            0
+   Hold buffers (% of cell area)     8.27                            8.26                            -0.01
+   SLVT (% of cells)                 11.6                            11.6                            0
+   Static drop, VDD (%)              1.95                            1.95                            0
+   Static drop, VSS (%)              1.94                            1.94                            0
+   Power at TT, workload (mW)        76.84                           77.03                           +0.20
+   Clock power at TT (mW)            10.31                           10.34                           +0.04
+   Leakage at TT (mW)                2.586                           2.586                           0
+   ================================  ==============================  ==============================  ======
 
 4.7 Integration notes
 ---------------------
@@ -345,4 +370,8 @@ Run R28 builds release 1.3 from a fresh clone with an empty build folder:
 ``make signoff`` of the base, and then, in the same clone brought to the
 release commit, ``make eco-signoff``, which runs the ECO chain, its
 sign-off, the clock report, the own checks, the model comparison and the
-before-and-after reports. Its run record gives the result.
+before-and-after reports. Both parts gave SIGNOFF PASS (28 checks for the
+base, 29 for the ECO, the lock check not applying in a clone) with every
+own script and bad case passing, and the ECO's final database equals run
+R27's. Release 1.3 is the ECO'd block, tagged ``v1.3`` on the release
+commit 942f00e.

@@ -31,3 +31,5 @@ R24,nqe-eco,eco-route,10.4,0.0,1.4,0,0,,,f03a299,r24_eco_stage.rst
 R25,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,,45aa1b9,r25_eco_placement.rst
 R26,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,,b867436,r26_eco_signoff.rst
 R27,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,,560da49,r27_eco_supplies.rst
+R28a,nqe,signoff,10.4,0.0,2.1,0,0,14804,65711,3dded57,r28_release_1_3.rst
+R28,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,66068,942f00e,r28_release_1_3.rst

@@ -22,8 +22,10 @@ counts in NVMe's unit of 100 us instead of 1,024 cycles (section
 database (run R27) gives **SIGNOFF PASS** of its own configuration,
 signoff/nqe_eco_coalesce.toml, with 30 checks passed, `frozen`, `goals`,
 `lvs`, `equiv`, `grid` and `ir` among them, and the clock report and every
-own check pass on the ECO'd database. Run R28 builds the release from a
-fresh clone (section "Releases").
+own check pass on the ECO'd database. Run R28 built release 1.3 from a
+fresh clone with an empty build folder, the base and then the ECO in the
+same clone, and both give SIGNOFF PASS with every own script passing
+(commit 942f00e, tag `v1.3`; section "Releases").
 
 Release 1.2 (commit a8a6bdb, tag `v1.2`) is the base. Run R23 ran `make
 signoff SIGNOFF_FLAGS=--record` in a fresh clone of a8a6bdb with an empty
@@ -56,21 +58,20 @@ parasitics extracted from the routed database, all with 35 ps uncertainty,
 typical-only timing views are estimates.
 
 The following table gives each target with its measured figure, for
-release 1.2 and for release 1.3, the ECO'd block (run R27, the working
-checkout at commit 560da49 on run R23's final database). Release 1.3's
-bench passed sign-off's bench and mutants checks (28 of 30 caught) on the
-patched RTL, but its cycle figures were not read from that run; stages
+release 1.2 and for release 1.3, the ECO'd block (run R28, fresh clone of
+942f00e, whose ECO repeated run R27's figures). Release 1.3's bench and
+mutant figures are those of the patched RTL in R28's sign-off run; stages
 before the ECO are release 1.2's.
 
-| Target | Goal | Release 1.2 | Run | Release 1.3 (ECO, run R27) |
+| Target | Goal | Release 1.2 | Run | Release 1.3 (ECO, run R28) |
 |---|---|---|---|---|
-| Cycles per command issued, sustained | at most 8 | 6.50 | R22 sign-off bench | not read |
-| Cycles per completion posted, sustained | at most 8 | 6.43 | R22 sign-off bench | not read |
-| Last read beat to command IU | at most 10 | 9 cycles | R22 sign-off bench | not read |
-| Response IU to completion write request | at most 12 | 10 cycles | R22 sign-off bench | not read |
-| RTL coverage, lines and branches | 90%, 90% | 99.4%, 98.6% | R22 sign-off coverage | not read |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | R22 sign-off mutants | 93.3% (28 of 30), control not read |
-| Standard cells | about 48,000 | 65,711 synthesized | R22 synthesis | as release 1.2 |
+| Cycles per command issued, sustained | at most 8 | 6.50 | R22 sign-off bench | 6.50 |
+| Cycles per completion posted, sustained | at most 8 | 6.43 | R22 sign-off bench | 6.43 |
+| Last read beat to command IU | at most 10 | 9 cycles | R22 sign-off bench | 9 cycles |
+| Response IU to completion write request | at most 12 | 10 cycles | R22 sign-off bench | 10 cycles |
+| RTL coverage, lines and branches | 90%, 90% | 99.4%, 98.6% | R22 sign-off coverage | 99.4%, 98.6% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | R22 sign-off mutants | 93.3%, 100% |
+| Standard cells | about 48,000 | 65,711 synthesized | R22 synthesis | 66,068 synthesized (patched RTL) |
 | Starting utilization | 53% | 52.9% | R22 outline | as release 1.2 |
 | Die outline (frozen) | 349.272 x 142.560 um | 49,792.2 um2 | R22 sign-off goals | unchanged (frozen passes) |
 | Setup at SS, placed | met | +3.0 ps | R22 placement | release 1.2's stage |
@@ -88,8 +89,8 @@ before the ECO are release 1.2's.
 | Pins over the slew limit, routed | 0 | 0 (0.315 ns worst at SS) | R22 sign-off | 0 |
 | Clock pins over 60 ps slew at TT | 0 | 0 (50.9 ps worst) | R22 sign-off | 0 (50.9 ps worst) |
 | Register clock spread, routed | 80 ps | 54.7 ps SS, 42.8 ps FF | R22 clock report | 60.3 ps SS, 43.1 ps FF |
-| SRAM insertion, routed | at most 350 ps | 307.5 ps at SS (worst) | R22 clock report | within limits (figures not kept) |
-| SRAM skew to the registers, routed | at most 80 ps | 60.4 ps SS, 45.5 ps FF (worst) | R22 clock report | within limits (figures not kept) |
+| SRAM insertion, routed | at most 350 ps | 307.5 ps at SS (worst) | R22 clock report | 308.1 ps at SS (worst) |
+| SRAM skew to the registers, routed | at most 80 ps | 60.4 ps SS, 45.5 ps FF (worst) | R22 clock report | 65.4 ps SS, 45.9 ps FF (worst) |
 | Register insertion, routed, late arrival | at most 350 ps | 335.5 ps at SS (port registers 330.6 ps) | R22 clock report | 341.7 ps at SS (port registers 331.2 ps) |
 | Port register skew, routed | sign-off | 27.0 ps at SS | R22 sign-off clocks | 27.3 ps at SS |
 | SLVT share of cells | at most 35% | 11.6% | R22 cell mix | 11.6% |
@@ -97,8 +98,8 @@ before the ECO are release 1.2's.
 | Static IR drop, VDD and VSS | at most 3% | 1.95%, 1.94% | R22 sign-off ir | 1.95%, 1.94% |
 | Power at TT, workload activity |  | 76.8 mW | R22 sign-off power | 77.0 mW |
 | Cell area, routed |  | 14,804 um2 | R22 sign-off | 14,811 um2 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R22, R23 sign-off | SIGNOFF PASS, 30 checks |
-| Timing model ports above sign-off | none | 0 of 9,120, at most 0.1 ps below | R23 views-compare | not read |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R22, R23 sign-off | SIGNOFF PASS, 29 checks (R27: 30, lock included) |
+| Timing model ports above sign-off | none | 0 of 9,120, at most 0.1 ps below | R23 views-compare | 0 of 9,120, at most 0.1 ps below |
 
 The planned 48,000 cells were corrected to the first synthesis in the
 specification (section 11). The largest item is the per-queue command
@@ -116,9 +117,11 @@ SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, at
 commit 3dded57, and then, in the same clone brought forward to the release
 commit, `make eco-signoff SIGNOFF_FLAGS=--record`. The commits between the
 two change documents, run records and the ECO's make recipe only, so the
-base's stages and its sign-off inputs are the same at both. R28's result is
-recorded after the release commit; `v1.3` is tagged only if both parts
-pass.
+base's stages and its sign-off inputs are the same at both. Both parts passed:
+SIGNOFF PASS of the base (28 checks) and of the ECO (30 checks), with the
+clock reports, every own check and bad case, the model comparisons and the
+before-and-after reports passing (runs/r28_release_1_3.rst). The release
+commit 942f00e is tagged `v1.3`.
 
 Release 1.2 is tagged `v1.2` (commit a8a6bdb). It changes the hand-off views
 and their documents only: rtl/, the flow's stages and the final database
@@ -226,7 +229,8 @@ documents, run records and the layout pictures, and add the coalescing-time
 ECO's patch, its patched copy, its bench, its stages (eco/eco.mk) and its
 reports (eco/report.mk), which no stage of the base's chain uses. ECO
 figures are from runs R26 and R27 (the working checkout at commits b867436
-and 560da49, and the sign-off runs of their databases).
+and 560da49, and the sign-off runs of their databases) and R28 (fresh clone
+of the release commit 942f00e).
 
 Closed:
 
@@ -295,7 +299,10 @@ Closed:
   hold buffers 8.27%), outline (58.8% final utilization), the supply feed
   points (27 and 30 points agree) and the clock report. Each own check has
   a bad case, and each rejected it in this run.
-- Release 1.3, the coalescing-time ECO (R27): SIGNOFF PASS of
+- Release 1.3 from a fresh clone (R28, tag `v1.3` on 942f00e): `make
+  signoff` of the base and `make eco-signoff` both give SIGNOFF PASS with
+  every own script passing.
+- Release 1.3, the coalescing-time ECO (R27, R28): SIGNOFF PASS of
   signoff/nqe_eco_coalesce.toml with 30 checks passed (`frozen`, `goals`,
   `lvs`, `equiv`, `grid`, `ir`, `mutants` among them), the clock report
   and every own check on the ECO'd database, the views under eco/views
@@ -305,16 +312,14 @@ Closed:
 - Continuous integration (`make ci`): reference model tests, bench with
   coverage and mutants, the patched copy's model tests and bench with the
   bad case of the patch, the lean placement with its checks, the early
-  sign-off run and the own checks. A clean clone at b867436 passed with an
-  empty HOME (ci: 8 passed, 0 failed, on 5 cores beside other runs); the
-  commits after it change only documents, run records and the ECO's views.
+  sign-off run and the own checks. A clean clone of the release commit
+  942f00e passed with an empty HOME (ci: 8 passed, 0 failed, on 5 cores
+  beside other runs); the commits after it change only documents and run
+  records.
 
-Open (no check of release 1.2 or of R27's release 1.3 database misses; these are weaknesses and work not
+Open (no check of release 1.2 or of release 1.3 misses; these are weaknesses and work not
 done, listed so that they are not lost):
 
-- Release 1.3 from a fresh clone: run R28 (base at 3dded57, ECO at the
-  release commit) is recorded after the release commit, and `v1.3` is
-  tagged only if both parts pass.
 - The ECO's logic stage left the supply pins of all 48 of its new cells
   unconnected until run R27, while run R26's sign-off named only the 7
   flops' pins. The stages now connect them and count them; why sign-off
