@@ -108,8 +108,8 @@ sequence number file of 8,192 flip-flops.
 ## Releases
 
 Release 1.3 is the coalescing-time ECO on release 1.2's final database. It
-changes no file of rtl/, tb/, model/, doc/ or the base's flow stages: the
-change is the patch eco/coalesce.patch, the ECO stages of eco/eco.mk, its
+changes no file of rtl/, tb/, model/ or the base's flow stages, and adds
+to doc/ only the ECO notice: the change is the patch eco/coalesce.patch, the ECO stages of eco/eco.mk, its
 sign-off configuration and its views under eco/views. Run R27 (working
 checkout, commit 560da49) gave SIGNOFF PASS with 30 checks passed
 (runs/r27_eco_supplies.rst). Run R28 is the release run: `make signoff
@@ -118,7 +118,8 @@ commit 3dded57, and then, in the same clone brought forward to the release
 commit, `make eco-signoff SIGNOFF_FLAGS=--record`. The commits between the
 two change documents, run records and the ECO's make recipe only, so the
 base's stages and its sign-off inputs are the same at both. Both parts passed:
-SIGNOFF PASS of the base (28 checks) and of the ECO (30 checks), with the
+SIGNOFF PASS of the base (28 checks) and of the ECO (29 checks; the lock
+check does not apply in a clone), with the
 clock reports, every own check and bad case, the model comparisons and the
 before-and-after reports passing (runs/r28_release_1_3.rst). The release
 commit 942f00e is tagged `v1.3`.
