@@ -108,21 +108,25 @@ checks: $(FLOW_DIR)/4_1_global.odb
 	CHECK_DB=4_1_global.odb CHECK_MODE=func $(OPENROAD) flow/checks.tcl 2>&1 | tee $(FLOW_DIR)/checks_func.log | grep -E "^(FAIL|checks:|supply:)|Error"
 	CHECK_DB=4_1_global.odb CHECK_MODE=shift $(OPENROAD) flow/checks.tcl 2>&1 | tee $(FLOW_DIR)/checks_shift.log | grep -E "^(FAIL|checks:)|Error"
 
+# Continuous integration judges the chains of the placement stage, and make
+# signoff those of the final database, which the tree stage stitched.
+FLOORPLAN_DEF    ?= $(FLOW_DIR)/4_1_global.def
+FLOORPLAN_CHAINS ?= $(FLOW_DIR)/4_1_global.chains
 check-floorplan: $(FLOW_DIR)/4_1_global.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/4_1_global.def --lef $(LEFS) \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(LEFS) --chains $(FLOORPLAN_CHAINS) \
 	    --scopes $(FLOW_DIR)/1_synth.scopes --summary $(FLOW_DIR)/2_floorplan.json
 
 # The bad case must fail. check-floorplan-bad shows the failure, and
 # test-check-floorplan passes only when the checker rejects it.
 check-floorplan-bad:
-	$(PYTHON) scripts/check_floorplan.py --def $(BAD_CASE)/placed.def --lef $(LEFS) \
+	$(PYTHON) scripts/check_floorplan.py --def $(BAD_CASE)/placed.def --lef $(LEFS) --chains $(BAD_CASE)/chains \
 	    --scopes $(BAD_CASE)/synth.scopes --summary $(BAD_CASE)/floorplan.json
 
 test-check-floorplan:
 	@mkdir -p $(FLOW_DIR)
 	@if $(MAKE) --no-print-directory check-floorplan-bad > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed the bad case"; exit 1; fi
-	@grep -q "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log || { cat $(FLOW_DIR)/check_floorplan_bad.log; exit 1; }
+	@grep -q "^FAIL chain list: unparsed line" $(FLOW_DIR)/check_floorplan_bad.log || { cat $(FLOW_DIR)/check_floorplan_bad.log; exit 1; }
 	@echo "check_floorplan rejects the bad case: $$(grep -c '^FAIL' $(FLOW_DIR)/check_floorplan_bad.log) failures"
 
 # Sign-off reads the database as it stands and rebuilds nothing.
@@ -171,3 +175,4 @@ include flow/backend.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/report.mk
+include reports.mk

@@ -339,6 +339,7 @@ def check_chains(layout, config, check):
             net_of[(inst, pin)] = net
     seen = set()
     lengths = []
+    chain_members = []
     def next_stage(net, end):
         """The scan input or port that a net reaches through repair buffers."""
         queue, visited = [net], set()
@@ -365,6 +366,7 @@ def check_chains(layout, config, check):
         net = net_of.get(("PIN", start))
         length = 0
         reached = False
+        members = []
         for _ in range(len(flops) + 1):
             if net is None:
                 break
@@ -377,14 +379,36 @@ def check_chains(layout, config, check):
             inst = stage[0]
             check.expect(inst not in seen, f"chains: {inst} stands in two chains")
             seen.add(inst)
+            members.append(inst)
             length += 1
             net = net_of.get((inst, "QN"))
         check.expect(reached, f"chains: {start} does not reach {end}")
         lengths.append(length)
+        chain_members.append(members)
     check.expect(len(seen) == len(flops), f"chains: {len(flops) - len(seen)} scan flops are on no chain")
     if lengths:
         check.expect(max(lengths) - min(lengths) <= 1, f"chains: lengths run from {min(lengths)} to {max(lengths)}")
-    return lengths
+    return lengths, chain_members
+
+
+def check_chain_list(path, chain_members, check):
+    """The chain list that the stitching wrote must name the chains traced."""
+    ends = [(len(members), members[0] if members else None, members[-1] if members else None)
+            for members in chain_members]
+    listed = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 5 or fields[0] != "chain" or not (fields[1].isdigit() and fields[2].isdigit()):
+            check.expect(False, f"chain list: unparsed line '{line}'")
+            continue
+        listed[int(fields[1])] = (int(fields[2]), fields[3].replace("\\", ""), fields[4].replace("\\", ""))
+    check.expect(sorted(listed) == list(range(len(ends))), f"chain list: {path} lists chains {sorted(listed)}")
+    for chain, traced in enumerate(ends):
+        if chain in listed:
+            check.expect(listed[chain] == traced, f"chain list: chain {chain} is listed as {listed[chain]} "
+                         f"and traced as {traced}")
 
 
 def check_layers(layout, config, limits, check):
@@ -442,6 +466,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--signoff", default="signoff/nqe.toml")
     parser.add_argument("--limits", default="signoff/nqe.limits.toml")
+    parser.add_argument("--chains", help="chain list of the stitching: chain INDEX LENGTH FIRST LAST")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -457,7 +482,9 @@ def main():
     boxes = check_macros(layout, sizes, scopes, config, check)
     check_keepouts(layout, boxes, config, check)
     check_pins(layout, config, check)
-    lengths = check_chains(layout, config, check)
+    lengths, chain_members = check_chains(layout, config, check)
+    if args.chains:
+        check_chain_list(args.chains, chain_members, check)
     check_layers(layout, config, limits, check)
     check_sources(layout, signoff, check)
 
