@@ -29,9 +29,19 @@ finish: $(FLOW_DIR)/7_final.gds
 
 # ---- Clock tree and repair --------------------------------------------------
 $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_2_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/clusters.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/4_2_place.odb)
+	$(call stamp,flow/cts.tcl flow/clusters.tcl flow/scan_order.tcl $(BACKEND) $(SDC_FILE) $(FLOW_DIR)/4_2_place.odb)
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^(cts|slack):|Error|ERROR"
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^(cts|slack|scan):|Error|ERROR"
+
+# ---- Scan order dry run -----------------------------------------------------
+# The tree stage, stopped where it re-stitches the chains, leaves its database
+# 5_1_clocked.odb, and the dry run counts the scan links that need hold repair
+# at global route's margin in the placement order and in the leaf order.
+.PHONY: scan-order-dry
+scan-order-dry: $(FLOW_DIR)/5_cts.stamp
+	@if [ ! $(FLOW_DIR)/5_1_clocked.odb -nt $(FLOW_DIR)/5_cts.stamp ]; then \
+	    CTS_STOP=clocked $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_1_clocked.log | grep -E "^cts:|Error|ERROR"; fi
+	$(OPENROAD) flow/scan_order_dry.tcl 2>&1 | tee $(FLOW_DIR)/scan_order_dry.log | grep -E "^(dry run|scan):|Error|ERROR"
 
 # ---- Global route and repair ------------------------------------------------
 $(FLOW_DIR)/6_1_grt.stamp: $(FLOW_DIR)/5_cts.odb FORCE
@@ -153,7 +163,10 @@ signoff: $(FLOW_DIR)/7_final.gds
 	    || { echo "signoff/nqe.toml does not name $(FLOW_DIR)/7_final.odb"; exit 1; }
 	@status=0; signoff run signoff/nqe.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) || status=1; \
 	    $(MAKE) --no-print-directory clock-report || status=1; \
-	    $(MAKE) --no-print-directory -k CHECK_ODB=$(FLOW_DIR)/7_final.odb own-checks selftests || status=1; \
+	    $(MAKE) --no-print-directory -k CHECK_ODB=$(FLOW_DIR)/7_final.odb SCAN_CHAIN_LIST=$(FLOW_DIR)/5_cts.chains \
+	        own-checks selftests || status=1; \
+	    $(MAKE) --no-print-directory FLOORPLAN_DEF=$(FLOW_DIR)/7_final.def FLOORPLAN_CHAINS=$(FLOW_DIR)/5_cts.chains \
+	        check-floorplan || status=1; \
 	    $(MAKE) --no-print-directory views-compare || status=1; \
 	    $(MAKE) --no-print-directory test-views-compare || status=1; \
 	    exit $$status

@@ -591,6 +591,18 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 report_taps "with the SRAMs"
+write_db $out_dir/5_1_clocked.odb
+if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "clocked"} { exit }
+
+# ============================================================================
+# Scan order
+# ============================================================================
+
+# The chains of the placement stage run along bands of the die, blind to the
+# tree, and a link into a leaf that is clocked later needs hold buffers at
+# FF. The chains are stitched again by clock leaf before repair.
+set scan_chain_list $out_dir/5_cts.chains
+source flow/scan_order.tcl
 
 # ============================================================================
 # Repair
