@@ -7,7 +7,7 @@ CHECK_ODB         ?= $(if $(wildcard $(FLOW_DIR)/7_final.odb),$(FLOW_DIR)/7_fina
 SCAN_CHAIN_LIST   ?= $(FLOW_DIR)/4_1_global.chains
 FLOORPLAN_SUMMARY ?= $(FLOW_DIR)/2_floorplan.json
 SLVT_LIMIT_PCT    := 35
-HOLD_LIMIT_PCT    := 10
+HOLD_LIMIT_PCT    := 2
 CASES             := tests/cases
 SRAM_MODELS       := $(wildcard models/fakeram*.v)
 
@@ -15,7 +15,8 @@ SRAM_MODELS       := $(wildcard models/fakeram*.v)
         selftest-xcheck selftest-scan-sim selftest-cell-mix selftest-outline selftest-sources
 
 own-checks: xcheck scan-sim cell-mix outline sources
-selftests:  selftest-xcheck selftest-scan-sim selftest-cell-mix selftest-outline selftest-sources
+selftests:  selftest-xcheck selftest-scan-sim selftest-cell-mix selftest-outline selftest-sources \
+            test-clock-report test-hold-classes
 
 # Continuous integration places only up to global placement, in a folder of
 # its own, so the checks read that database and keep their output apart.

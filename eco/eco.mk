@@ -100,13 +100,20 @@ eco-logic: $(ECO_FLOW)/7_1_eco_logic.odb
 eco-repair: $(ECO_FLOW)/7_2_eco_repair.odb
 
 # ---- Hold repair on the base's parasitics ----------------------------------------
+# The margin is the base's least hold slack in its own sign-off run, which
+# make signoff leaves in its report.
+BASE_SIGNOFF ?= build/signoff/full
 ECO_REPAIR_INPUTS := $(ECO_FLOW)/7_1_eco_logic.odb $(BASE_FLOW)/6_2_eco.spef eco/eco_repair.tcl eco/eco_repair.py eco/sites.py \
-                     flow/corners.tcl flow/config.tcl flow/backend_config.tcl flow/slack.tcl $(SDC_FILE)
+                     flow/corners.tcl flow/config.tcl flow/backend_config.tcl flow/slack.tcl $(SDC_FILE) \
+                     $(BASE_SIGNOFF)/report.json
 
 $(ECO_FLOW)/7_2_eco_repair.stamp: $(ECO_FLOW)/7_1_eco_logic.odb FORCE
 	$(call eco_stamp,$(ECO_REPAIR_INPUTS))
 $(ECO_FLOW)/7_2_eco_repair.odb: $(ECO_FLOW)/7_2_eco_repair.stamp
+	margin=$$($(PYTHON) -c "import json, sys; print(round(1000 * json.load(open(sys.argv[1]))['figures']['hold_slack_ns'], 2))" \
+	    $(BASE_SIGNOFF)/report.json) || { echo "eco_repair: no hold slack in $(BASE_SIGNOFF)/report.json"; exit 1; }; \
 	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_REPAIR_THREADS) ECO_REPAIR_IN=$(ECO_FLOW)/7_1_eco_logic.odb \
+	    ECO_HOLD_MARGIN_PS=$$margin ECO_OWN_CELLS=$(ECO_FLOW)/7_1_eco_logic.cells \
 	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef ECO_REPAIR_NETS=$(ECO_FLOW)/7_1_eco_logic.nets \
 	    ECO_REPAIR_REPORT=$(ECO_FLOW)/7_2_eco_repair ECO_REPAIR_OUT=$@.new \
 	    openroad -python -exit eco/eco_repair.py 2>&1 | tee $(ECO_FLOW)/7_2_eco_repair.log \
@@ -216,7 +223,7 @@ ECO_CHECKS  := $(ECO_DIR)/checks
 ECO_VARS    := FLOW_DIR=$(ECO_FLOW) ROUTED_DB=$(ECO_ROUTED) DESIGN_JSON=$(ECO_COPY)/design.json CHECKS_DIR=$(ECO_CHECKS) \
                SCAN_CHAIN_LIST=$(ECO_FLOW)/7_1_eco_logic.chains FLOORPLAN_SUMMARY=$(BASE_FLOW)/2_floorplan.json \
                SOURCES_CONFIG=signoff/nqe_eco_coalesce.toml SOURCES_WRITTEN=$(BASE_FLOW)/3_pdn.sources.toml \
-               SIGNOFF_FULL=$(ECO_SIGNOFF) COMPARE_MODELS=eco/views
+               SIGNOFF_FULL=$(ECO_SIGNOFF) COMPARE_MODELS=eco/views CLOCK_REFERENCE=flow/clock_reference.toml
 
 .PHONY: eco-views eco-signoff eco-checks
 

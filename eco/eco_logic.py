@@ -1036,16 +1036,21 @@ for leaf, count in sorted(leaves.items()):
 # Scan
 # ============================================================================
 
-# Each new flop goes into the chain ahead of the nearest scan flop, and takes
-# over that flop's scan input net. Its scan enable comes from that flop's
-# leaf of the scan enable tree, since the port itself arrives too early for
-# hold.
+# The chains run through each clock leaf's flops in turn. Each new flop goes
+# into the chain ahead of the nearest scan flop of the leaf that clocks it,
+# and takes over that flop's scan input net, so that the leaf's flops stay
+# together. Its scan enable comes from that flop's leaf of the scan enable
+# tree, since the port itself arrives too early for hold.
 stitched = []
 scan_flops = [inst for inst in block.getInsts()
               if inst.getMaster().getName().startswith("SDF") and inst.getName() not in new_register_names]
 for name, (inst, output) in sorted(new_registers.items()):
     x, y = location(inst)
-    after = min(scan_flops, key=lambda f: abs(location(f)[0] - x) + abs(location(f)[1] - y))
+    leaf = inst.findITerm("CLK").getNet().getName()
+    same_leaf = [f for f in scan_flops if f.findITerm("CLK").getNet().getName() == leaf]
+    if not same_leaf:
+        fail(f"new flop {name} has no scan flop on its clock leaf {leaf}")
+    after = min(same_leaf, key=lambda f: abs(location(f)[0] - x) + abs(location(f)[1] - y))
     scan_input = after.findITerm("SI")
     chain_net = scan_input.getNet()
     scan_input.disconnect()
@@ -1054,7 +1059,7 @@ for name, (inst, output) in sorted(new_registers.items()):
     enable_net = after.findITerm("SE").getNet()
     inst.findITerm("SE").connect(enable_net)
     old_nets.update({chain_net.getName(), enable_net.getName()})
-    stitched.append(f"{name} ahead of {after.getName()}")
+    stitched.append(f"{name} ahead of {after.getName()} on leaf {leaf}")
     scan_flops.append(inst)
 print(f"eco: {len(stitched)} new flops stitched into the scan chains")
 

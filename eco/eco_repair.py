@@ -14,7 +14,11 @@ import sites  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
-design.evalTclString(f"source {os.environ.get('ECO_REPAIR_TCL', 'eco/eco_repair.tcl')}")
+# A Tcl error does not stop the Python session, so the script's end is checked.
+script = os.environ.get('ECO_REPAIR_TCL', 'eco/eco_repair.tcl')
+if design.evalTclString(f"if {{[catch {{source {script}}} message]}} {{ set message }} else {{ set message done }}") != "done":
+    print(f"eco_repair: {script} stopped: {design.evalTclString('set message')}")
+    sys.exit(1)
 block = design.getBlock()
 report = os.environ["ECO_REPAIR_REPORT"]
 

@@ -8,8 +8,6 @@
 # and slack readings and for hold repair. The resizer's own slew estimate,
 # with wire resistance, inserted 7 buffers into long nets that read no slew
 # violation here, so slew waits for the routed parasitics (eco_setup.tcl).
-# Hold repair aims at a margin below the base's least hold slack (2.1 ps at
-# FF), so that it touches only paths that the ECO made.
 source flow/corners.tcl
 source flow/backend_config.tcl
 set ::clock_tree_built 1
@@ -50,10 +48,76 @@ report_slack "eco, before repair"
 puts "eco_repair: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
 
 # ---- Hold -------------------------------------------------------------------
-set eco_hold_margin_ps 2
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 1
-set_dont_use $hold_delay_cells
+# Only the endpoints that the ECO's own cells reach, and the data pins of its
+# new flops, are repaired, up to the base's least hold slack in sign-off, so
+# that no endpoint of the base gains a buffer. Each round puts one delay cell
+# ahead of every such endpoint still short, named as hold repair names its
+# buffers so that the hold buffer count takes it.
+set eco_hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set own_outputs {}
+set own_ends {}
+foreach line [split [string trim [read [open $::env(ECO_OWN_CELLS)]]] \n] {
+    lassign [split $line " "] kind name
+    if {$kind ne "added"} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_repair: ECO cell $name is not in the database" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        if {[$iterm isOutputSignal]} {
+            lappend own_outputs $iterm
+        } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] in {D SI SE}} {
+            lappend own_ends $iterm
+        }
+    }
+}
+set queue $own_outputs
+set visited [dict create]
+while {[llength $queue]} {
+    set queue [lassign $queue iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            lappend own_ends $load
+        } else {
+            foreach output [[$load getInst] getITerms] {
+                if {[$output isOutputSignal]} { lappend queue $output }
+            }
+        }
+    }
+}
+set cone [lsort -unique $own_ends]
+puts "eco_repair: [llength $cone] endpoints in the ECO's cone, hold margin $eco_hold_margin_ps ps"
+
+proc hold_slack {iterm} { get_property [sta::find_pin [$iterm getName]] slack_min }
+
+set hold_index 0
+foreach inst [$block getInsts] {
+    if {[regexp {^hold(\d+)$} [$inst getName] -> number] && $number >= $hold_index} { set hold_index [expr {$number + 1}] }
+}
+set eco_hold_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+    set short [lmap iterm $cone { expr {[hold_slack $iterm] < $eco_hold_margin_ps ? $iterm : [continue]} }]
+    if {![llength $short]} break
+    foreach iterm $short {
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell $eco_hold_cell -net [[$iterm getNet] getName] \
+            -load_pins [sta::find_pin [$iterm getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold$hold_index -net_name hold${hold_index}_net
+        # insert_buffer appends a number to the names given.
+        [[[$iterm getNet] getFirstOutput] getInst] rename hold$hold_index
+        incr hold_index
+        incr eco_hold_buffers
+    }
+}
+set short [lmap iterm $cone { expr {[hold_slack $iterm] < $eco_hold_margin_ps ? [$iterm getName] : [continue]} }]
+if {[llength $short]} { error "eco_repair: [llength $short] endpoints of the cone still short of hold: [lrange $short 0 4]" }
+puts "eco_repair: $eco_hold_buffers hold buffers at the cone's endpoints"
 report_slack "eco, hold repaired"
 
 # ---- New and resized cells --------------------------------------------------

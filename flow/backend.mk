@@ -102,9 +102,13 @@ $(FLOW_DIR)/7_final_clock_%.tsv: $(FLOW_DIR)/7_final.odb flow/clock_arrivals.tcl
 	CORNER=$* ARRIVALS=$@ CLOCK_DB=7_final.odb $(OPENROAD) flow/clock_arrivals.tcl 2>&1 \
 	    | tee $(FLOW_DIR)/7_final_clock_$*.log | grep -E "^clock_arrivals:|Error|ERROR"
 
+# CLOCK_REFERENCE names an earlier release's routed figures, which the
+# report must not exceed by more than their margin.
+CLOCK_REFERENCE ?=
 clock-report: $(FLOW_DIR)/7_final_clock_slow.tsv $(FLOW_DIR)/7_final_clock_fast.tsv
 	$(PYTHON) scripts/clock_report.py --corner slow $(FLOW_DIR)/7_final_clock_slow.tsv \
-	    --corner fast $(FLOW_DIR)/7_final_clock_fast.tsv | tee $(FLOW_DIR)/7_final_clock.rpt
+	    --corner fast $(FLOW_DIR)/7_final_clock_fast.tsv $(if $(CLOCK_REFERENCE),--reference $(CLOCK_REFERENCE)) \
+	    | tee $(FLOW_DIR)/7_final_clock.rpt
 
 # One register's clock path level by level at SS on the clock report's
 # parasitics (a report, not a check): TRACE_PIN names the clock pin, or the
@@ -119,7 +123,8 @@ CLOCK_BAD := tests/cases/clock_report_bad
 # The bad case must fail. clock-report-bad shows the failure, and
 # test-clock-report passes only when the report rejects it.
 clock-report-bad:
-	$(PYTHON) scripts/clock_report.py --corner slow $(CLOCK_BAD)/slow.tsv --corner fast $(CLOCK_BAD)/fast.tsv
+	$(PYTHON) scripts/clock_report.py --corner slow $(CLOCK_BAD)/slow.tsv --corner fast $(CLOCK_BAD)/fast.tsv \
+	    --reference $(CLOCK_BAD)/reference.toml
 
 test-clock-report:
 	@mkdir -p $(FLOW_DIR)
@@ -129,6 +134,8 @@ test-clock-report:
 	    || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
 	@grep -q "^FAIL slow: all registers (33) insertion 360.0 ps over 350" $(FLOW_DIR)/clock_report_bad.log \
 	    || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
+	@grep -q "^FAIL reference: latest_register_ps 360.0 ps is more than 5 ps above 300.0 ps" \
+	    $(FLOW_DIR)/clock_report_bad.log || { cat $(FLOW_DIR)/clock_report_bad.log; exit 1; }
 	@echo "clock_report rejects the bad case: $$(grep -c '^FAIL' $(FLOW_DIR)/clock_report_bad.log) misses"
 
 ECO_REROUTE_BAD := tests/cases/eco_reroute_bad

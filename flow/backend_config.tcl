@@ -34,7 +34,7 @@ set tree_layers         {M6 M7}
 
 # ---- Repair -----------------------------------------------------------------
 set hold_margin_ps      5
-set hold_area_pct       10
+set hold_area_pct       2
 set hold_count_pct      30
 set hold_delay_cells    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 

@@ -48,9 +48,9 @@ puts [format "cell mix: %d standard cells, %.1f um2 in %s" $cells $cell_area $ch
 puts [format "cell mix: LVT %d, RVT %d, SLVT %d, other %d" [dict get $flavours L] [dict get $flavours R] \
     [dict get $flavours SL] [dict get $flavours other]]
 puts [format "cell mix: SLVT %.1f%% of cells, limit %s%%" $slvt_pct $slvt_limit]
-puts [format "cell mix: %d hold buffers, %.1f um2, %.2f%% of cell area, limit under %s%%" \
+puts [format "cell mix: %d hold buffers, %.1f um2, %.2f%% of cell area, limit %s%%" \
     $hold_cells $hold_area $hold_pct $hold_limit]
 if {$slvt_pct > $slvt_limit} { lappend failures [format "SLVT share %.1f%% is over %s%%" $slvt_pct $slvt_limit] }
-if {$hold_pct >= $hold_limit} { lappend failures [format "hold buffers take %.2f%% of cell area, %s%% or more" $hold_pct $hold_limit] }
+if {$hold_pct > $hold_limit} { lappend failures [format "hold buffers take %.2f%% of cell area, over %s%%" $hold_pct $hold_limit] }
 foreach failure $failures { puts "FAIL $failure" }
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -7,6 +7,7 @@ import argparse
 import math
 import statistics
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -67,12 +68,44 @@ def judge(corner, rows, insertion_limit, skew_limit, srams):
     return lines, misses, summary
 
 
+def compare_reference(path, report, summaries):
+    """Misses where a figure is more than the margin above the reference."""
+    try:
+        reference = tomllib.loads(Path(path).read_text())
+        margin = float(reference["margin_ps"])
+        wanted = {key: float(reference[key]) for key in
+                  ("latest_register_ps", "spread_slow_ps", "spread_fast_ps", "sram_skew_ps")}
+    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        return [f"reference {path}: {error}"]
+    spreads = {corner: spread for corner, _, _, spread in summaries}
+    figures = {
+        "latest_register_ps": max((row[2] for row in report if row[0] == "slow" and row[1].startswith("all registers")),
+                                  default=None),
+        "spread_slow_ps": spreads.get("slow"),
+        "spread_fast_ps": spreads.get("fast"),
+        "sram_skew_ps": max((row[3] for row in report if not row[1].startswith(("port registers", "all registers"))),
+                            default=None),
+    }
+    misses = []
+    print(f"reference: {reference.get('release', path)}, margin {margin:.1f} ps")
+    for key, figure in figures.items():
+        if figure is None:
+            misses.append(f"reference: no figure for {key}")
+            continue
+        change = round(figure - wanted[key], 1) + 0.0
+        print(f"reference: {key:<20} {figure:7.1f} ps against {wanted[key]:7.1f} ps ({change:+.1f})")
+        if figure > wanted[key] + margin:
+            misses.append(f"reference: {key} {figure:.1f} ps is more than {margin:.0f} ps above {wanted[key]:.1f} ps")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge clock arrivals per SRAM, for the port registers and for all registers.")
     parser.add_argument("--corner", nargs=2, action="append", metavar=("NAME", "TABLE"), required=True)
     parser.add_argument("--insertion", type=float, default=350.0, help="limit in ps")
     parser.add_argument("--skew", type=float, default=80.0, help="limit in ps")
     parser.add_argument("--srams", type=int, default=17)
+    parser.add_argument("--reference", help="TOML of an earlier release's routed figures and the margin over them")
     args = parser.parse_args()
 
     report, misses, summaries = [], [], []
@@ -94,6 +127,8 @@ def main():
     for corner, count, mean, spread in summaries:
         print(f"{corner}: {count} clock pins, register arrival mean {mean:.1f} ps, spread {spread:.1f} ps")
     print(f"limits: insertion {args.insertion:.0f} ps, skew {args.skew:.0f} ps (times in ps, lead before the register mean)")
+    if args.reference:
+        misses += compare_reference(args.reference, report, summaries)
     for miss in misses:
         print(f"FAIL {miss}")
     if misses:
