@@ -22,7 +22,8 @@ set_timing_derate -late  1.15 -cell_delay [get_lib_cells */fakeram*]
 # The flow's own runs set scan_en_free, so that placement buffers the enable
 # and repair sees the shift paths in the same session.
 if {![info exists ::scan_en_free]} {
-    # Scan shift is off in functional mode.
+    # Functional operation and capture run with scan_en low. Shift and the
+    # enable's own paths are timed in shift mode at 100 MHz.
     set_case_analysis 0 [get_ports scan_en]
 }
 

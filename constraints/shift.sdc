@@ -19,12 +19,9 @@ set_timing_derate -early 0.85 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.15 -cell_delay [get_lib_cells */fakeram*]
 
 # ---- Mode -------------------------------------------------------------------
-# The flow's own runs set scan_en_free, so that placement buffers the enable
-# and repair sees the shift paths in the same session.
-if {![info exists ::scan_en_free]} {
-    # Scan shift holds the enable high.
-    set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is not held in scan shift. It is timed as a data input with the
+# shift budget (test_inputs below), at the SE pin of every scan flop and clock
+# gate and at the SRAM chip enables.
 
 # ---- Port electrical --------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -239,8 +239,11 @@ chain inverts at every stage.
 After global placement the flops are split into 16 bands of equal count from
 south to north, and each band is a chain from its scan input at the west end
 to its scan output at the east end, in order of x. A chain never ends on the
-first stage of a synchroniser. The current netlist gives chains of 1,256 to
-1,257 flops at global placement.
+first stage of a synchroniser. The current netlist gives chains of 1,258 to
+1,259 flops at global placement. These chains serve placement and the
+checks of continuous integration. The clock tree stage stitches the chains
+again by clock leaf, with the same ports and lengths, and those are the
+chains of the final database (clock and route document, section 2.6).
 
 The scan enable reaches 20,621 pins (every scan flop, every clock gate's
 test enable and the SRAM wrappers' enable logic). Timing-driven placement

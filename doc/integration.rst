@@ -205,6 +205,13 @@ clock gates pass the clock and all SRAM chip enables are held low, so shifting
 leaves the SRAM contents alone. A reset must follow a scan test before
 functional use.
 
+Sign-off times ``scan_en`` itself in scan shift, as an input with the shift
+budget of section 5. Its paths end at the ``SE`` pin of every scan flop and
+clock gate and at the chip enable of every SRAM (20,793 endpoints). The
+tester must therefore change ``scan_en`` within the shift budget after a
+``clk`` edge, and the next edge, a capture edge included, must come a full
+shift period later.
+
 Each scan flop keeps the inverted state of the flop that synthesis chose, so
 every stage inverts, and a chain of odd length delivers the complement of
 what was shifted in. The scan shift simulation of run R22's final netlist
@@ -239,8 +246,8 @@ sign-off's rebuilt check compares them with those just built.
                                 obstructions and power pins
    ``nqe_slow.lib``,            functional mode at SS and FF: port timing to and from the port
    ``nqe_fast.lib``             registers, and the clock pin
-   ``nqe_shift_slow.lib``,      scan shift at SS and FF, the same arcs at 100 MHz with the shift
-   ``nqe_shift_fast.lib``       budgets
+   ``nqe_shift_slow.lib``,      scan shift at SS and FF, the same arcs and ``scan_en``'s setup and
+   ``nqe_shift_fast.lib``       hold, at 100 MHz with the shift budgets
    Netlist, SPEF                scan-stitched netlist and its extracted parasitics
    ``nqe.sdc``,                 constraints of functional mode and of scan shift, with the port
    ``nqe_shift.sdc``            budgets resolved
@@ -262,11 +269,13 @@ Each Liberty model holds one cell, ``nqe``, with the 1,352 signal pins of the
 block and VDD and VSS as supply pins. An input that reaches a register has a
 setup and a hold constraint to ``clk``. An output that a register drives has
 two clock-to-output arcs, a late one for setup and an early one for hold,
-each a table against load. The two models of a corner have the same arcs,
-because scan shift changes the period and the budgets but no path to or
-from a port. The 211 pins without an arc are the unread ``frx_data`` bits
-and ``hrd_last``, the outputs tied low and ``scan_en``, which both modes hold
-constant.
+each a table against load. Scan shift changes the period and the budgets
+but no other path to or from a port, so the two models of a corner differ
+only in ``scan_en``. The shift models give it a setup and a hold constraint
+to ``clk``. Functional mode holds it at 0, so the functional models carry
+no arc for it. The other 210 pins without an arc are the unread
+``frx_data`` bits and ``hrd_last`` and the outputs tied low, which both
+modes hold constant.
 
 A model is read with the hand-off SDC of its mode, and the Tcl variable
 ``nqe_corner`` must be set to ``slow`` or ``fast`` before the SDC is read.
@@ -355,8 +364,11 @@ also the margin of each arc.
    FF      +6.4 to +17.0   +15.0 to +19.9  +8.5 to +13.4   +22.9 to +34.2
    ======  ==============  ==============  ==============  ==============
 
-The shift models read the same differences as the functional ones. Each
-model's header gives its own ranges.
+The shift models read the same differences as the functional ones, and
+``scan_en`` besides. On run R28's final database its raw arcs read +22.5 ps
+on setup and +43.5 ps on hold at SS, and +17.6 ps and +23.0 ps at FF, which
+widens the input hold range of the shift models. Each model's header gives
+its own ranges.
 
 The sessions that read the netlist for the views load the kit's sequential
 libraries as sign-off loads them, with the ``when`` condition taken off the
@@ -378,9 +390,12 @@ loads each committed model alone under a top level of its ports, with the
 committed hand-off SDC. The comparison fails on any port where a model reads
 more slack than sign-off, on an interface group whose worst port reads more
 than 10 ps below sign-off's worst, and on a port, a line or a reading that
-is missing. It runs in ``make signoff`` after the sign-off run, and
-``make test-views-compare`` shows it failing on a model with one output's
-hold arc made 3 ps optimistic and on a reading with one port left out.
+is missing. ``scan_en`` must be read in both shift readings and in neither
+functional one. The comparison runs in ``make signoff`` after the sign-off
+run. ``make test-views-compare`` shows it failing on a model with one
+output's hold arc made 3 ps optimistic, on a reading with one port left
+out, on the FF shift model with the hold constraint of ``scan_en`` made
+3 ps optimistic and on shift readings without ``scan_en``.
 
 Run R23 compared 9,120 port checks in the four models. None reads above
 sign-off, and none reads more than 0.1 ps below it. The worst port of each
@@ -412,6 +427,22 @@ group is given below, as model / sign-off in ps.
 Release 1.1's models read up to 29.7 ps above sign-off on inputs and up to
 23.4 ps above it on output hold.
 
+The shift models with ``scan_en`` arcs were compared on run R28's final
+database, against a sign-off run of the shift mode that times the enable.
+All 9,124 port checks agree as above, none above sign-off and none more than
+0.1 ps below it, and the functional models are unchanged. ``scan_en`` is
+now the worst input for setup in the clock, reset and scan group at both
+corners. Its readings are given below, as model / sign-off in ps.
+
+.. table:: Slack of ``scan_en`` in scan shift, run R28's database
+
+   ======  =================  ===============
+   Corner  Input setup        Input hold
+   ======  =================  ===============
+   SS      +5259.7 / +5259.8  +112.4 / +112.5
+   FF      +5511.2 / +5511.3  +64.3 / +64.4
+   ======  =================  ===============
+
 8.4 Limits
 ----------
 
@@ -422,8 +453,10 @@ Release 1.1's models read up to 29.7 ps above sign-off on inputs and up to
 * The two clock-to-output arcs are told apart by their ``sdf_cond`` label
   alone, without a ``when`` condition. OpenSTA keeps both, and a timer that
   pairs every ``sdf_cond`` with a ``when`` may not.
-* ``scan_en`` has no arc in either model, because sign-off holds it by case
-  analysis in both modes. The switch between shift and capture is not timed.
+* ``scan_en`` has arcs in the shift models only, timed against the 100 MHz
+  shift clock. The functional models have none, because functional mode
+  holds it at 0, so a top level times the enable in scan shift alone. A
+  switch between shift and capture at 850 MHz is not timed.
 * The SRAM views are typical only, so sign-off figures on paths through an
   SRAM are estimates. No port arc passes an SRAM.
 

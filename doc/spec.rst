@@ -515,12 +515,12 @@ queue is left. A delete lasts at most one host read latency plus the sweep
 8.3 Test
 --------
 
-Scan is full, with 16 chains stitched by placement from ``scan_in`` to
-``scan_out``. The chains are added after synthesis, so the RTL ties
+Scan is full, with 16 chains from ``scan_in`` to ``scan_out``, stitched by
+clock leaf once the clock tree is built. The chains are added after synthesis, so the RTL ties
 ``scan_out`` low and leaves ``scan_in`` unread. While ``scan_en`` is high every
 clock gate passes the clock and every SRAM chip enable is low. The ``func``
-mode holds ``scan_en`` at 0 and the ``shift`` mode holds it at 1 and times the
-chains at 100 MHz.
+mode holds ``scan_en`` at 0. The ``shift`` mode times the chains at 100 MHz,
+and ``scan_en`` itself as an input with the shift budget.
 
 9. Pipeline budgets
 ===================

@@ -173,7 +173,8 @@ test-views-check:
 # netlist with sign-off's parasitics, and by each committed model alone with
 # its committed hand-off SDC. scripts/compare_views.py then fails on any port
 # where a model reads above sign-off, on a group whose worst port reads more
-# than 10 ps below it, and on a missing port, line or reading.
+# than 10 ps below it, on a missing port, line or reading, and on scan_en
+# read in functional mode or missing from a shift reading.
 SIGNOFF_SPEF ?= $(SIGNOFF_FULL)/parasitics
 VIEWS_COMPARE ?= $(VIEWS_DIR)/compare
 COMPARE_MODELS ?= views
@@ -204,7 +205,9 @@ views-compare: $(VIEWS_DIR)/nqe.source
 	    | tee $(VIEWS_COMPARE)/table.rst
 
 # Bad cases: the committed SS model with one output's hold arc made 3 ps
-# optimistic, and a model reading with one port's line missing. Each must
+# optimistic, a model reading with one port's line missing, the committed FF
+# shift model with scan_en's hold made 3 ps optimistic, and FF shift
+# readings without scan_en, as if the enable were held again. Each must
 # fail the comparison, for the reason given.
 COMPARE_BAD := $(VIEWS_COMPARE)/bad
 test-views-compare:
@@ -228,6 +231,25 @@ test-views-compare:
 	    > $(COMPARE_BAD)/missing.log 2>&1; then echo "compare_views passed a missing port"; exit 1; fi
 	@grep -q "^FAIL .*hwr_valid output_setup" $(COMPARE_BAD)/missing.log || { cat $(COMPARE_BAD)/missing.log; exit 1; }
 	@echo "compare_views rejects the missing port: $$(grep -m1 '^FAIL .*hwr_valid' $(COMPARE_BAD)/missing.log)"
+	@$(PYTHON) scripts/margin_model.py --lib $(COMPARE_MODELS)/nqe_shift_fast.lib --out $(COMPARE_BAD)/nqe_shift_fast.lib \
+	    --shift "scan_en:input_hold:-3" > $(COMPARE_BAD)/margin_shift.log || { cat $(COMPARE_BAD)/margin_shift.log; exit 1; }
+	@CORNER=fast VIEWS_LIB=$(COMPARE_BAD)/nqe_shift_fast.lib VIEWS_SDC=$(COMPARE_MODELS)/nqe_shift.sdc \
+	    VIEWS_PORTS=$(COMPARE_BAD)/model_shift_fast.txt \
+	    sta -no_init -exit flow/views_model.tcl > $(COMPARE_BAD)/model_shift_fast.log 2>&1 \
+	    || { tail -5 $(COMPARE_BAD)/model_shift_fast.log; exit 1; }
+	@cp $(VIEWS_COMPARE)/signoff_shift_fast.txt $(COMPARE_BAD)/
+	@if $(PYTHON) scripts/compare_views.py --stems shift_fast --signoff $(COMPARE_BAD) --model $(COMPARE_BAD) \
+	    > $(COMPARE_BAD)/enable.log 2>&1; then echo "compare_views passed an optimistic scan_en arc"; exit 1; fi
+	@grep -q "^FAIL scan_en input_hold shift_fast: .* above sign-off" $(COMPARE_BAD)/enable.log \
+	    || { cat $(COMPARE_BAD)/enable.log; exit 1; }
+	@echo "compare_views rejects the optimistic scan_en arc: $$(grep -m1 '^FAIL scan_en' $(COMPARE_BAD)/enable.log)"
+	@mkdir -p $(COMPARE_BAD)/held
+	@grep -v '^scan_en ' $(VIEWS_COMPARE)/signoff_shift_fast.txt > $(COMPARE_BAD)/held/signoff_shift_fast.txt
+	@grep -v '^scan_en ' $(VIEWS_COMPARE)/model_shift_fast.txt > $(COMPARE_BAD)/held/model_shift_fast.txt
+	@if $(PYTHON) scripts/compare_views.py --stems shift_fast --signoff $(COMPARE_BAD)/held --model $(COMPARE_BAD)/held \
+	    > $(COMPARE_BAD)/held.log 2>&1; then echo "compare_views passed shift readings without scan_en"; exit 1; fi
+	@grep -q "^FAIL shift_fast: scan_en input_setup not read" $(COMPARE_BAD)/held.log || { cat $(COMPARE_BAD)/held.log; exit 1; }
+	@echo "compare_views rejects the held enable: $$(grep -m1 '^FAIL shift_fast: scan_en' $(COMPARE_BAD)/held.log)"
 
 # Sign-off's rebuilt check compares the committed views with these, so they
 # are built before the sign-off run.

@@ -5,8 +5,8 @@
 # Sourced ahead of corners.tcl in the sessions that read the netlist for the
 # views. In the kit's sequential libraries the clock gates' clock arcs carry
 # when : "(ENA) + (!ENA * SE)", and the timer then passes no clock edge
-# through a gate whose SE is held at 1, as in scan shift, so the registers
-# behind it go untimed. Sign-off reads copies without that condition on the
+# through a gate whose SE is held at 1, so the registers behind it would go
+# untimed wherever the enable is held. Sign-off reads copies without that condition on the
 # clock arcs; each session here reads the same, written to
 # VIEWS_DIR/liberty. On the kit of this flow the copies equalled sign-off's
 # byte for byte (run R22's sign-off folder, SS and FF).

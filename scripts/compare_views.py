@@ -13,7 +13,9 @@
 #   - any port where the model's slack is above sign-off's;
 #   - an interface group whose worst port reads more than --window ps below
 #     sign-off's worst for a check;
-#   - a port that belongs to no interface group.
+#   - a port that belongs to no interface group;
+#   - scan_en read in functional mode, where it is held at 0, or its setup
+#     or hold missing from either scan shift reading.
 # With --sdc, the reference register of each corner in the hand-off SDCs is
 # compared with sign-off's, and a difference fails too. With --tool, the
 # session's reading of every output port is compared with the endpoint slack
@@ -33,6 +35,8 @@ GROUPS = {
     "test": ("Clock, reset and scan", ("rst_n", "scan_")),
 }
 CORNERS = {"slow": "SS", "fast": "FF"}
+ENABLE = "scan_en"
+ENABLE_CHECKS = ["input_setup", "input_hold"]
 CHECKS = ["input_setup", "input_hold", "output_setup", "output_hold"]
 HEADS = ["Input setup", "Input hold", "Output setup", "Output hold"]
 
@@ -75,6 +79,29 @@ def read_references(sdc):
             raise ValueError(f"{sdc}: unread reference '{line.strip()}'")
         found[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
     return found
+
+
+def check_enable(stem, mode, signoff, model, fails):
+    """scan_en is held in functional mode and timed in shift, in both readings."""
+    for check in ENABLE_CHECKS:
+        for side, reading in (("sign-off", signoff), ("the model", model)):
+            read = (ENABLE, check) in reading
+            if mode == "func" and read:
+                fails.append(f"{stem}: {ENABLE} {check} read by {side}, though functional mode holds it at 0")
+            elif mode == "shift" and not read:
+                fails.append(f"{stem}: {ENABLE} {check} not read by {side}")
+
+
+def enable_row(stem, signoff, model):
+    """Table row of scan_en alone in a shift model."""
+    cells = []
+    for check in CHECKS:
+        key = (ENABLE, check)
+        if key in signoff and key in model:
+            cells.append(f"{model[key]:+.1f} / {signoff[key]:+.1f}")
+        else:
+            cells.append("no path")
+    return [f"{ENABLE} alone", CORNERS[stem.split("_")[-1]]] + cells
 
 
 def compare(stem, signoff, model, window, fails):
@@ -185,7 +212,10 @@ def main():
                 fails.append(f"{stem}: {error}")
                 agreed = 0
             print(f"{stem}: the session's {agreed} output port checks equal sign-off's within 0.01 ps")
+        check_enable(stem, mode, signoff, model, fails)
         rows, gap = compare(stem, signoff, model, args.window, fails)
+        if mode == "shift":
+            rows.append(enable_row(stem, signoff, model))
         ports += len(signoff)
         largest = max(largest, gap)
         name = "functional" if mode == "func" else "scan shift"

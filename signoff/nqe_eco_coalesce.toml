@@ -111,6 +111,8 @@ built     = "$views_built/nqe_shift.sdc"
 
 # ---- Scan -------------------------------------------------------------------
 
+# Equivalence holds scan_en at 0, as functional mode does. Shift mode leaves
+# it free and times it.
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
