@@ -213,6 +213,58 @@ The latest registers are padded free registers: seven BUFx2 of 16 to 20 ps
 each on free root 6 bring them up to the padding target of the gated
 branches, so the free trees' own depth does not set the insertion delay.
 
+2.6 Scan order
+--------------
+
+The placement stage stitches the chains along bands of the die, blind to
+the tree, and a link whose capture clock arrives later than its launch
+clock needs hold buffers at FF, all the more since the 5% derates act on
+the unshared part of the two clock paths. The tree stage therefore stitches
+the chains again once the tree, its padding and the SRAM clocks are built
+and before design and hold repair, so that repair sees only the final
+links. The chains keep their ports and lengths: chain N runs from
+``scan_in[N]`` at the west end of the south edge to ``scan_out[N]`` at the
+east end and holds the flops N*F/16 to (N+1)*F/16-1 of the F scan flops,
+so that lengths differ by one at most (1,258 and 1,259 flops for F =
+20,137).
+
+The clock leaves are the nets that drive the flops' clock pins (2,447 with
+8.2 flops on average). Leaves are taken from south to north by their
+centre into the chains, and a leaf that straddles the boundary of two
+chains gives its southern flops to the first. Each chain then sweeps west
+to east. The next leaf is taken from the four westmost leaves still open
+and within 5 um of the nearest of them: one whose mean clock arrival is no
+later at SS and FF than that of the leaf just left (within 1 ps), the
+nearest of those, and otherwise the one that arrives least later. A leaf
+left more than 20 um behind is taken next. Inside a leaf the flops run in
+nearest-neighbour order from the chain's last flop, shortened by 2-opt, so
+every leaf's flops are consecutive. No chain ends on the first stage of a
+synchroniser, and no lockup latch is used, since every link is clocked by
+the same edge.
+
+``make scan-order-dry`` stops the tree stage where it stitches, writes
+5_1_clocked.odb, and counts on it the links whose hold slack at the worse
+corner is under global route's 8 ps margin, in both orders. The following
+table gives its result on run R28's placement (run R29a).
+
+================================  ================  ==========
+Figure                            Placement order   Leaf order
+================================  ================  ==========
+Links inside one clock leaf       3,318             17,677
+Links under 8 ps of hold slack    11,411            1,248
+Links inside a leaf among them    0                 0
+Hold slack missing in all         57,334 ps         5,673 ps
+Scan wire, flop to flop           44.5 mm           103.6 mm
+================================  ================  ==========
+
+The FF arrival spread inside one leaf is 1.0 ps at the median and 9.2 ps
+at worst, and no link inside a leaf falls short. The leaves of the tree
+builder are wide (24 um of half perimeter at the median), in the CSN file
+most of all, where a clock gate's 32 registers spread over the array, so
+the scan wire grows by 59 mm, about 6% of the block's wire. Its QN nets
+toggle at 9.5 million transitions a second on the workload, so the extra
+wire adds about 0.02 mW.
+
 3. Repair
 =========
 

@@ -99,7 +99,7 @@ proc class_of {driver loads} {
         register,sram  "SRAM write data"      logic,sram  "SRAM write data"  port,sram "SRAM write data"
         register,SI    "scan link"            scan_in,SI  "scan_in port"
         register,D     "register to register" port,D      "input port to D"  logic,D   "logic into D"
-        register,logic "register into logic"  port,logic  "input port to D"
+        register,logic "register into logic"  port,logic  "input port to D"  logic,logic "logic into logic"
     }
     expr {[dict exists $names $driver,$reach] ? [dict get $names $driver,$reach] : ""}
 }
@@ -242,7 +242,7 @@ puts ""
 
 if {[dict size [dict filter $tally key *,unplaced]]} { lappend places unplaced }
 set shown $classes
-foreach class {"logic into D" unclassified} {
+foreach class {"logic into D" "logic into logic" unclassified} {
     if {[dict size [dict filter $tally key $class,*]]} { lappend shown $class }
 }
 set heading [format %-22s class]

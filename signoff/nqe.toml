@@ -156,6 +156,14 @@ sources.VSS = [
     ["M9", 338.960, 133.780],
 ]
 
+# ---- Release 1.4 ------------------------------------------------------------
+
+# Power at TT on the workload activity no higher than release 1.3's
+# (76.836 mW, run R28).
+[[goal]]
+figure = "power_mw"
+max    = 76.84
+
 [[allow]]
 what   = "constant_output"
 names  = [

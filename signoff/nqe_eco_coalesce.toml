@@ -74,6 +74,19 @@ max    = 10
 figure = "nets_rerouted"
 max    = 120
 
+# ---- Release 1.4 ------------------------------------------------------------
+
+# The recovered block with the ECO: routed cell area at most 14,000 um2
+# (release 1.3: 14,810.6 um2), and power at TT on the workload activity no
+# higher than release 1.3's (77.033 mW, run R28).
+[[goal]]
+figure = "cell_area_um2"
+max    = 14000
+
+[[goal]]
+figure = "power_mw"
+max    = 77.03
+
 # ---- Hand-off views ---------------------------------------------------------
 
 # make eco-views writes these under build/eco_coalesce/flow/views from the
