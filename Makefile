@@ -112,8 +112,10 @@ checks: $(FLOW_DIR)/4_1_global.odb
 # signoff those of the final database, which the tree stage stitched.
 FLOORPLAN_DEF    ?= $(FLOW_DIR)/4_1_global.def
 FLOORPLAN_CHAINS ?= $(FLOW_DIR)/4_1_global.chains
+FLOORPLAN_SPREAD ?= 1
 check-floorplan: $(FLOW_DIR)/4_1_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(LEFS) --chains $(FLOORPLAN_CHAINS) \
+	    --spread $(FLOORPLAN_SPREAD) \
 	    --scopes $(FLOW_DIR)/1_synth.scopes --summary $(FLOW_DIR)/2_floorplan.json
 
 # The bad case must fail. check-floorplan-bad shows the failure, and

@@ -84,14 +84,14 @@ endif
 # ---- Logic: cones, dead cells, placement and scan ----------------------------
 ECO_LOGIC_INPUTS := $(BASE_FLOW)/7_final.odb $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v \
                     eco/eco_logic.py eco/netlist.py eco/sites.py flow/open.tcl flow/config.tcl \
-                    $(BASE_FLOW)/6_2_eco.spef $(SDC_FILE)
+                    $(BASE_FLOW)/6_2_eco.spef $(BASE_FLOW)/5_cts.chains $(SDC_FILE)
 
 $(ECO_FLOW)/7_1_eco_logic.stamp: $(ECO_LOGIC_INPUTS) FORCE
 	$(call eco_stamp,$(ECO_LOGIC_INPUTS))
 $(ECO_FLOW)/7_1_eco_logic.odb: $(ECO_FLOW)/7_1_eco_logic.stamp
 	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_START=$(BASE_FLOW)/7_final.odb \
 	    ECO_SYNTH=$(ECO_FLOW)/1_synth.v ECO_BASE_SYNTH=$(BASE_FLOW)/1_synth.v ECO_OUT=$@.new \
-	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef SDC_FILE=$(SDC_FILE) \
+	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef ECO_BASE_CHAINS=$(BASE_FLOW)/5_cts.chains SDC_FILE=$(SDC_FILE) \
 	    ECO_REPORT=$(ECO_FLOW)/7_1_eco_logic /usr/bin/time -f "eco: %e s, peak %M kB" \
 	    openroad -python -exit eco/eco_logic.py 2>&1 | tee $(ECO_FLOW)/7_1_eco_logic.log | grep -E "^eco:|Error|ERROR"
 	@test -s $@.new && mv -f $@.new $@
@@ -228,9 +228,15 @@ ECO_VARS    := FLOW_DIR=$(ECO_FLOW) ROUTED_DB=$(ECO_ROUTED) DESIGN_JSON=$(ECO_CO
 .PHONY: eco-views eco-signoff eco-checks
 
 # The clock report and the own checks on the ECO database, without sign-off.
+# The seven new flops of the prescaler lengthen the chains of their leaves,
+# so the ECO's chains may differ by up to eight flops.
+ECO_FLOORPLAN := FLOORPLAN_DEF=$(ECO_FLOW)/7_final.def FLOORPLAN_CHAINS=$(ECO_FLOW)/7_1_eco_logic.chains \
+                 FLOORPLAN_SPREAD=8 check-floorplan
+
 eco-checks: eco-final
 	@status=0; $(MAKE) --no-print-directory $(ECO_VARS) clock-report || status=1; \
 	    $(MAKE) --no-print-directory -k $(ECO_VARS) CHECK_ODB=$(ECO_FINAL) own-checks || status=1; \
+	    $(MAKE) --no-print-directory $(ECO_FLOORPLAN) || status=1; \
 	    exit $$status
 
 eco-views: eco-final
@@ -240,7 +246,8 @@ eco-signoff: eco-views
 	@status=0; signoff run signoff/nqe_eco_coalesce.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) clock-report || status=1; \
 	    $(MAKE) --no-print-directory -k $(ECO_VARS) CHECK_ODB=$(ECO_FINAL) own-checks selftests || status=1; \
-	    $(MAKE) --no-print-directory test-eco-logic || status=1; \
+	    $(MAKE) --no-print-directory $(ECO_FLOORPLAN) || status=1; \
+	    $(MAKE) --no-print-directory test-eco-logic test-eco-chains || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) views-compare || status=1; \
 	    $(MAKE) --no-print-directory $(ECO_VARS) test-views-compare || status=1; \
 	    $(MAKE) --no-print-directory eco-compare > $(ECO_DIR)/before_after.txt || status=1; cat $(ECO_DIR)/before_after.txt; \
@@ -255,12 +262,28 @@ test-eco-logic: $(ECO_FLOW)/7_1_eco_logic.odb
 	@mkdir -p $(ECO_DIR)/bad_point
 	@if ECO_BAD_POINT=1 FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_START=$(BASE_FLOW)/7_final.odb \
 	    ECO_SYNTH=$(ECO_FLOW)/1_synth.v ECO_BASE_SYNTH=$(BASE_FLOW)/1_synth.v ECO_OUT=$(ECO_DIR)/bad_point/eco.odb \
-	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef SDC_FILE=$(SDC_FILE) \
+	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef ECO_BASE_CHAINS=$(BASE_FLOW)/5_cts.chains SDC_FILE=$(SDC_FILE) \
 	    ECO_REPORT=$(ECO_DIR)/bad_point/7_1_eco_logic openroad -python -exit eco/eco_logic.py \
 	    > $(ECO_DIR)/bad_point/log 2>&1; then echo "eco_logic passed the moved pin"; exit 1; fi
 	@grep -q "^eco: patched: [0-9]* endpoints differ from the patched netlist" $(ECO_DIR)/bad_point/log \
 	    || { tail -5 $(ECO_DIR)/bad_point/log; exit 1; }
 	@echo "eco_logic rejects the moved pin: $$(grep -m1 'endpoints differ' $(ECO_DIR)/bad_point/log)"
+
+# Bad case of the chain trace: a base chain list whose chain 3 is one flop
+# shorter than the database's must stop the stage.
+.PHONY: test-eco-chains
+test-eco-chains: $(ECO_FLOW)/7_1_eco_logic.odb
+	@mkdir -p $(ECO_DIR)/bad_chains
+	@awk '$$2 == 3 { $$3 = $$3 - 1 } { print }' $(BASE_FLOW)/5_cts.chains > $(ECO_DIR)/bad_chains/5_cts.chains
+	@! cmp -s $(ECO_DIR)/bad_chains/5_cts.chains $(BASE_FLOW)/5_cts.chains || { echo "test-eco-chains: bad case not made"; exit 1; }
+	@if FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) ECO_START=$(BASE_FLOW)/7_final.odb \
+	    ECO_SYNTH=$(ECO_FLOW)/1_synth.v ECO_BASE_SYNTH=$(BASE_FLOW)/1_synth.v ECO_OUT=$(ECO_DIR)/bad_chains/eco.odb \
+	    ECO_BASE_SPEF=$(BASE_FLOW)/6_2_eco.spef ECO_BASE_CHAINS=$(ECO_DIR)/bad_chains/5_cts.chains SDC_FILE=$(SDC_FILE) \
+	    ECO_REPORT=$(ECO_DIR)/bad_chains/7_1_eco_logic openroad -python -exit eco/eco_logic.py \
+	    > $(ECO_DIR)/bad_chains/log 2>&1; then echo "eco_logic passed a wrong chain list"; exit 1; fi
+	@grep -q "^eco: .*scan chain 3 without the new flops is .* and the base lists" $(ECO_DIR)/bad_chains/log \
+	    || { tail -5 $(ECO_DIR)/bad_chains/log; exit 1; }
+	@echo "eco_logic rejects the wrong chain list: $$(grep -m1 'the base lists' $(ECO_DIR)/bad_chains/log | cut -c1-100)"
 
 # ---- Picture of the ECO ---------------------------------------------------------
 # The window of the die with the ECO's cells in red and the wires of every

@@ -1100,10 +1100,25 @@ def trace_chain(index):
         net = found[0].findITerm("QN").getNet()
 
 
+# Without the new flops, each chain must be the one that the base's tree
+# stage listed when it stitched the chains.
+base_chains = {}
+for line in Path(os.environ["ECO_BASE_CHAINS"]).read_text().splitlines():
+    fields = line.split()
+    if len(fields) != 5 or fields[0] != "chain":
+        fail(f"unreadable line in the base's chain list: {line!r}")
+    base_chains[int(fields[1])] = (int(fields[2]), fields[3], fields[4])
+
 chain_count = len([b for b in block.getBTerms() if b.getName().startswith("scan_in[")])
+if sorted(base_chains) != list(range(chain_count)):
+    fail(f"the base's chain list holds chains {sorted(base_chains)}, {chain_count} expected")
 chain_lines = []
 for index in range(chain_count):
     members = trace_chain(index)
+    kept = [inst.getName() for inst in members if inst.getName() not in new_register_names]
+    if (len(kept), kept[0], kept[-1]) != base_chains[index]:
+        fail(f"scan chain {index} without the new flops is {(len(kept), kept[0], kept[-1])}, "
+             f"and the base lists {base_chains[index]}")
     chain_lines.append(f"chain {index} {len(members)} {members[0].getName()} {members[-1].getName()}\n")
 Path(f"{report}.chains").write_text("".join(chain_lines))
 print(f"eco: {chain_count} chains traced, {sum(int(l.split()[2]) for l in chain_lines)} flops")

@@ -387,7 +387,8 @@ def check_chains(layout, config, check):
         chain_members.append(members)
     check.expect(len(seen) == len(flops), f"chains: {len(flops) - len(seen)} scan flops are on no chain")
     if lengths:
-        check.expect(max(lengths) - min(lengths) <= 1, f"chains: lengths run from {min(lengths)} to {max(lengths)}")
+        spread = int(config.get("chain_spread", 1))
+        check.expect(max(lengths) - min(lengths) <= spread, f"chains: lengths run from {min(lengths)} to {max(lengths)}")
     return lengths, chain_members
 
 
@@ -467,9 +468,11 @@ def main():
     parser.add_argument("--signoff", default="signoff/nqe.toml")
     parser.add_argument("--limits", default="signoff/nqe.limits.toml")
     parser.add_argument("--chains", help="chain list of the stitching: chain INDEX LENGTH FIRST LAST")
+    parser.add_argument("--spread", type=int, default=1, help="largest difference of chain lengths")
     args = parser.parse_args()
 
     config = read_config(args.config)
+    config["chain_spread"] = args.spread
     sizes = read_lef_sizes(args.lef)
     layout = Layout(args.def_file)
     scopes = dict(line.split() for line in Path(args.scopes).read_text().splitlines() if line.strip())
