@@ -16,7 +16,9 @@ plan. Each looked for one class of fault (ordinary operation, limits and mode
 changes, budgets) by working concrete cases through the plan step by step and
 recomputing its figures. Only faults shown with a failing case were reported,
 and the plan was then fixed. The revised plan went through a second review of
-the same kind, which gave cases SR-1 to SR-5.
+the same kind, which gave cases SR-1 to SR-5. The plan of release 1.4 (scan
+chains ordered by the clock tree, the scan enable timed in shift mode and the
+coalescing-time ECO applied again) gave cases RC-1 to RC-5.
 
 2. Findings
 ===========
@@ -216,3 +218,47 @@ numbers refer to the Valladolid-NQE Queue Engine Datasheet (the datasheet).
        synthesis.
      - ``+test=workload`` (CSN of every IU), ``+test=delete`` (restart at 0),
        the first synthesis record
+   * - RC-1
+     - Lockup latches between clock leaves would stop the ECO's logic stage
+       and its chain trace, fail the structure check without an allowance,
+       and fail the scan checks that read the placement stage's chain
+       lengths.
+     - serious
+     - No lockup latch is used. Every link is clocked by the same edge, and
+       the chain order alone keeps links in hold (clock and route document,
+       section 2.6). The tree stage writes the chain list that the scan shift
+       simulation, the floorplan check and the ECO read.
+     - scan shift simulation and floorplan check of every final chain
+       (``make signoff``, ``make eco-signoff``), structure and equivalence in
+       both sign-off configurations, ``make test-eco-logic`` and
+       ``make test-eco-chains``
+   * - RC-2
+     - A re-stitch after the tree stage's hold repair leaves its 8,381
+       buffers on links that no longer exist.
+     - serious
+     - The tree stage re-stitches after padding and the SRAM clocks and
+       before design and hold repair.
+     - ``make hold-classes`` at the tree stage, at global route and on the
+       final database (run R29)
+   * - RC-3
+     - A 340 ps bound on the latest register was already missed by the ECO'd
+       hand-off (341.7 ps), and larger pads would widen the residual.
+     - moderate
+     - The tree and its padding are unchanged. The routed figures of the
+       ECO'd block must stay within 5 ps above release 1.3's.
+     - clock reports of base and ECO, the ECO's with ``--reference``
+   * - RC-4
+     - The ECO's fixed 2 ps hold margin would buffer base endpoints on a base
+       with less hold slack, and overrun its size goals.
+     - moderate
+     - The ECO's hold repair takes the base's sign-off hold slack as its
+       margin and buffers only the endpoints of its own cone.
+     - goals and frozen checks of the ECO's sign-off configuration on the
+       recovered base
+   * - RC-5
+     - A 3% power target (2.3 mW) exceeds what the change can move. The
+       SRAMs take 58.6 of 76.8 mW, and the hold buffers draw 0.04 mW.
+     - minor
+     - Power must be no higher than release 1.3's, with the change given by
+       group.
+     - ``make power-groups`` on the sign-off runs of base and ECO
