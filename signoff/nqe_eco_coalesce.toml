@@ -48,7 +48,7 @@ gds   = "build/eco_coalesce/flow/7_final.gds"
 
 # ---- Frozen layout ----------------------------------------------------------
 
-# The ECO starts from release 1.2's final database. The cells named below
+# The ECO starts from the base's final database. The cells named below
 # are dead logic that the patch leaves without loads. Fill is removed and
 # placed again, and the placement check does not count it.
 [frozen]
@@ -61,7 +61,10 @@ reason = "_093883_, _093896_, _093897_ and place11271 drove only the coalescer's
 
 # Bounds set from the logic stage's dry run on release 1.2's database
 # (48 cells added, 4 removed, 63 nets with changed pins), with room for
-# timing repair buffers and for neighbours that the router moves.
+# timing repair buffers and for neighbours that the router moves. The dry
+# run on the recovered base of release 1.4 (run R29) added the same 48 cells,
+# removed the same 4 and left 94 nets to route, so the list and the bounds
+# stand.
 [[goal]]
 figure = "cells_added"
 max    = 80

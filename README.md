@@ -420,6 +420,11 @@ model` installs the Debian package `rumur`.
 | `make eco-image`                        | picture of the ECO's cells and routed nets (runs/r25_eco.png) |
 | `make eco-compare`, `make eco-lib-diff` | before-and-after table of the base and the ECO'd block, and the timing models' change arc by arc |
 | `make test-eco-reports`                 | bad cases of both reports: a report without drop, a cut model, an arc moved by 10 ps |
+| `make test-eco-chains`                  | the ECO logic stage's bad case of a base chain list that its trace does not match |
+| `make scan-order-dry`                   | the tree stage stopped where it stitches the chains by clock leaf, and the scan links short of hold in the old and new order |
+| `make hold-classes`                     | hold buffers by endpoint class and place (`HOLD_DB=`), with `make test-hold-classes` |
+| `make power-groups`                     | power at TT on the workload by group, from a sign-off run (`POWER_RUN=`) |
+| `make chain-image`                      | picture of the scan chains over the clock leaves (runs/nqe_chains.png) |
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Run R22 started from an empty build folder in
