@@ -263,7 +263,8 @@ builder are wide (24 um of half perimeter at the median), in the CSN file
 most of all, where a clock gate's 32 registers spread over the array, so
 the scan wire grows by 59 mm, about 6% of the block's wire. Its QN nets
 toggle at 9.5 million transitions a second on the workload, so the extra
-wire adds about 0.02 mW.
+wire was estimated at about 0.02 mW. Run R29's sign-off read 76.833 mW
+against release 1.3's 76.836 mW.
 
 3. Repair
 =========
@@ -284,7 +285,7 @@ Hold margin                     5 ps         hold reads 4 to 6 ps worse at the t
 Hold margin, global route       8 ps         routed FF hold read 7.5 ps short in R13
 Slew and capacitance margins    20 %, 10 %   global route; routed slew 0.48 ns in R13
 Fanout, global route            40           far loads of larger nets slow once routed
-Hold buffer area                10 %         of the standard cell area, at most
+Hold buffer area                2 %          of the standard cell area, at most
 Hold buffer count               30 %         of the instances, the tool's guard
 Repair buffers                  20 %         of the instances, as placement
 ==============================  ===========  =======================================
@@ -294,27 +295,32 @@ and which give the most delay for their area. The share of hold buffers is
 reported after each repair as their area over the area of the standard
 cells without taps and fill.
 
-The following table places the 12,885 hold buffers of run R16's final
-database by the endpoint that each one serves. All are HB4xp67.
+The following table places the hold buffers of release 1.3's base (run R28)
+and of run R29 by the endpoint that each one serves (``make hold-classes``).
+A buffer chain that reaches several kinds of pin takes the first of SRAM,
+scan input, D and logic.
 
-==========================================  ======  ==========
-Endpoint                                    Count   Area (um2)
-==========================================  ======  ==========
-Scan shift, register Q to the next SI       11,976  1,222.7
-Input port to register D                    430     43.9
-Register Q into logic                       257     26.2
-SRAM write data                             180     18.4
-Register to register D                      26      2.7
-``scan_in`` port                            16      1.6
-==========================================  ======  ==========
+==========================================  ==============  ==============
+Endpoint                                    R28 (um2)       R29 (um2)
+==========================================  ==============  ==============
+Scan link, QN to the next SI                11,117 (1,134.6)  1,186 (121.0)
+Input port to register D                    428 (43.7)      428 (43.7)
+Register Q into logic                       228 (23.3)      238 (24.3)
+SRAM write data                             195 (19.9)      197 (20.1)
+Register to register D                      5 (0.5)         4 (0.4)
+``scan_in`` port                            16 (1.6)        16 (1.6)
+Logic into logic                            0               1 (0.1)
+Total, share of cell area                   11,989 (8.27%)  2,070 (1.53%)
+==========================================  ==============  ==============
 
-The scan links take 93% of them. A link joins two neighbouring flops in x
-with little more than a wire, so any link whose capture clock comes later
-than its launch clock needs a buffer at FF, and the 5% early and late
-derates on the unshared clock path widen that gap. By location, 201 stand in
-the 10 um strip of port registers, 1,874 within 10 um of an SRAM and the
-rest in the core, 8,705 of them west of x = 140 um, where the CSN file is.
-A chain order that follows the clock tree's leaves would need fewer.
+In R28 the scan links took 93% of them, 7,063 in the CSN file alone. A link
+there joins two neighbouring flops in x with little more than a wire, so
+any link whose capture clock comes later than its launch clock needs a
+buffer at FF, and the 5% early and late derates on the unshared clock path
+widen that gap. Ordered by clock leaf (section 2.6), 1,186 links keep a
+buffer, where the chain steps to a leaf that is clocked later or shares
+little of its path. The tree stage adds 1,442 of the 2,070 and global route
+the rest.
 
 3.1 Setup from global route to detailed route
 ---------------------------------------------

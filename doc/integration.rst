@@ -55,25 +55,25 @@ its boundary flops must therefore be accounted for at chip level. The clock
 report gives the measured insertion delay and skew for each SRAM and for the
 port register group.
 
-The clock report of run R22's final database (runs/, R22 clock report)
-gives the following figures. Insertion is the late arrival, with the SDC's
+The clock report of run R29's final database (release 1.4's base) gives
+the following figures. Insertion is the late arrival, with the SDC's
 5% late derate. The register mean and spread are taken on the nominal
 arrival, midway between early and late. The fabric should balance its
 tree to the register mean, and allow for the spread about it.
 
-.. table:: Clock insertion of run R22, extracted parasitics
+.. table:: Clock insertion of run R29, extracted parasitics
 
    ========================================  ============  ============
    Figure                                    SS (ps)       FF (ps)
    ========================================  ============  ============
-   Register arrival, mean (nominal)          281.8         183.7
-   Register arrival, mean (late)             303.5         197.1
-   Register spread, all registers            54.7          42.8
-   Latest register, late arrival             335.5         226.4
-   Port register group, latest               330.6         223.9
-   Port register group, skew to registers    52.8          42.8
-   SRAM clock pins, insertion                270.4-307.5   182.1-228.2
-   SRAM skew to the registers, worst         60.4          45.5
+   Register arrival, mean (nominal)          283.7         184.8
+   Register arrival, mean (late)             305.4         198.2
+   Register spread, all registers            47.0          37.4
+   Latest register, late arrival             330.9         220.0
+   Port register group, latest               324.2         217.6
+   Port register group, skew to registers    46.2          37.4
+   SRAM clock pins, insertion                267.2-316.3   178.8-236.9
+   SRAM skew to the registers, worst         56.9          54.2
    ========================================  ============  ============
 
 The port register group holds the registers under ``u_port_*`` and the
@@ -198,7 +198,8 @@ only to its port register, so no SRAM or core logic shares these budgets.
 =======
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched
-after synthesis in placement order. The netlist of the hand-off carries them.
+by clock leaf once the clock tree is built, so that every leaf's flops run
+consecutively. The netlist of the hand-off carries them.
 ``scan_en`` is held high for shift at 100 MHz and low in functional operation
 and capture, which are timed at 850 MHz. While ``scan_en`` is high all
 clock gates pass the clock and all SRAM chip enables are held low, so shifting
@@ -214,11 +215,11 @@ shift period later.
 
 Each scan flop keeps the inverted state of the flop that synthesis chose, so
 every stage inverts, and a chain of odd length delivers the complement of
-what was shifted in. The scan shift simulation of run R22's final netlist
+what was shifted in. The scan shift simulation of run R29's final netlist
 gives the chains below (``make own-checks``); each shifted four patterns
 through.
 
-.. table:: Scan chains, run R22
+.. table:: Scan chains, run R29
 
    ================================  ======  ========  ==========
    Chains                            Count   Flops     scan_out
@@ -470,20 +471,27 @@ sign-off configuration holds the feed points as the grid writes them, 27
 on VDD and 30 on VSS, and the own check ``make sources`` fails when the two
 differ.
 
-.. table:: Power and static drop, run R22
+The following table gives the power at TT on the workload activity by
+group (``make power-groups`` on run R29's sign-off run) and the static drop.
+
+.. table:: Power and static drop, run R29
 
    ====================================  ======================================
-   Figure                                R22 sign-off
+   Figure                                R29 sign-off
    ====================================  ======================================
-   Power at TT, workload activity        76.8 mW
-   SRAMs, as their Liberty views state   58.6 mW
-   Clock network                         10.3 mW
-   Leakage                               2.6 mW
-   Static drop, VDD                      1.95% (13.6 mV, limit 3%)
-   Static drop, VSS                      1.94% (13.6 mV, limit 3%)
+   Power at TT, workload activity        76.83 mW
+   SRAMs                                 58.60 mW, 17.30 mW of it assumed
+   Clock network                         10.29 mW
+   Registers                             5.03 mW
+   Combinational logic                   2.89 mW
+   Hold buffers                          0.02 mW
+   Leakage, within the groups above      2.59 mW
+   Static drop, VDD                      1.95% (13.7 mV, limit 3%)
+   Static drop, VSS                      2.07% (14.5 mV, limit 3%)
    ====================================  ======================================
 
-The SRAM power is only what the SRAMs' typical-only Liberty views state;
-no other SRAM power is assumed, so the power and the drop are estimates.
-The worst drop lies at SRAM clock buffers. The activity comes from a bench
-run without cell delays, so glitch power is left out.
+The SRAM row holds what the SRAMs' typical-only Liberty views state
+(41.30 mW) and the power that the sign-off limits assume for each copy
+(1.6 mW for each 256x128 and 64x256 SRAM, 0.7 mW for each 256x34 and
+256x32 SRAM), so the power and the drop are estimates. The activity comes
+from a bench run without cell delays, so glitch power is left out.
