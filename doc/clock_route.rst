@@ -300,18 +300,18 @@ and of run R29 by the endpoint that each one serves (``make hold-classes``).
 A buffer chain that reaches several kinds of pin takes the first of SRAM,
 scan input, D and logic.
 
-==========================================  ==============  ==============
-Endpoint                                    R28 (um2)       R29 (um2)
-==========================================  ==============  ==============
-Scan link, QN to the next SI                11,117 (1,134.6)  1,186 (121.0)
-Input port to register D                    428 (43.7)      428 (43.7)
-Register Q into logic                       228 (23.3)      238 (24.3)
-SRAM write data                             195 (19.9)      197 (20.1)
-Register to register D                      5 (0.5)         4 (0.4)
-``scan_in`` port                            16 (1.6)        16 (1.6)
-Logic into logic                            0               1 (0.1)
-Total, share of cell area                   11,989 (8.27%)  2,070 (1.53%)
-==========================================  ==============  ==============
+==========================================  ==================  ==================
+Endpoint                                    R28 (um2)           R29 (um2)
+==========================================  ==================  ==================
+Scan link, QN to the next SI                11,117 (1,134.6)    1,186 (121.0)
+Input port to register D                    428 (43.7)          428 (43.7)
+Register Q into logic                       228 (23.3)          238 (24.3)
+SRAM write data                             195 (19.9)          197 (20.1)
+Register to register D                      5 (0.5)             4 (0.4)
+``scan_in`` port                            16 (1.6)            16 (1.6)
+Logic into logic                            0                   1 (0.1)
+Total, share of cell area                   11,989 (8.27%)      2,070 (1.53%)
+==========================================  ==================  ==================
 
 In R28 the scan links took 93% of them, 7,063 in the CSN file alone. A link
 there joins two neighbouring flops in x with little more than a wire, so

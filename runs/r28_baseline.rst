@@ -36,20 +36,20 @@ y up to 12.15 um), the CSN file (the box of the 8,192 ``u_builder.csn``
 flops and their 256 clock gates, x 15.5 to 119.9 um, y 16.7 to 89.6 um),
 near SRAMs (within 10 um of an SRAM outline) and the core.
 
-The following table gives the base's final database (count and area in
-um2). Cell area is 14,803.6 um2.
+The following table gives the base's final database, as count and area in
+um2. Cell area is 14,803.6 um2.
 
-======================  =============  ==========  ============  ============  ==============  =========
-Class                   CSN file       Port strip  Near SRAMs    Core          Total           Of cells
-======================  =============  ==========  ============  ============  ==============  =========
-Scan link, QN to SI     7,063  720.9   0           843   86.0    3,211  327.7  11,117  1,134.6  7.66%
-``scan_in`` port        2      0.2     0           0             14     1.4    16      1.6      0.01%
-Input port to D         0              0           0             428    43.7   428     43.7     0.30%
-Register into logic     0              0           188   19.2    40     4.1    228     23.3     0.16%
-SRAM write data         0              0           161   16.4    34     3.5    195     19.9     0.13%
-Register to register    0              0           3     0.3     2      0.2    5       0.5      0.00%
-Total                   7,065  721.1   0           1,195 122.0   3,729  380.6  11,989  1,223.6  8.27%
-======================  =============  ==========  ============  ============  ==============  =========
+======================  ==============  ==========  =============  =============  ================  ========
+Class                   CSN file        Port strip  Near SRAMs     Core           Total             Of cells
+======================  ==============  ==========  =============  =============  ================  ========
+Scan link, QN to SI     7,063 (720.9)   0           843 (86.0)     3,211 (327.7)  11,117 (1,134.6)  7.66%
+``scan_in`` port        2 (0.2)         0           0              14 (1.4)       16 (1.6)          0.01%
+Input port to D         0               0           0              428 (43.7)     428 (43.7)        0.30%
+Register into logic     0               0           188 (19.2)     40 (4.1)       228 (23.3)        0.16%
+SRAM write data         0               0           161 (16.4)     34 (3.5)       195 (19.9)        0.13%
+Register to register    0               0           3 (0.3)        2 (0.2)        5 (0.5)           0.00%
+Total                   7,065 (721.1)   0           1,195 (122.0)  3,729 (380.6)  11,989 (1,223.6)  8.27%
+======================  ==============  ==========  =============  =============  ================  ========
 
 The SRAM buffers reach ``wd_in`` (194) and ``addr_in`` (1). The ECO'd block
 has four more, all scan links (three near SRAMs, one in the core): 11,993
