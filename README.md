@@ -15,7 +15,9 @@ in blue, the standard-cell rows in light grey, the signal pins of the south
 edge in purple, the M9 and M8 power straps in tan and the clock trunk on M6
 and M7 in red above the lighter clock tree.
 
-The block is **signed off**. Release 1.3 is its hand-off: release 1.2's
+The block is **signed off**, and release 1.3 stays its hand-off until
+release 1.4, which recovers the hold buffers' area, is finished (section
+"Release 1.4, in progress"). Release 1.3 is release 1.2's
 database with one functional ECO, in which the coalescing time threshold
 counts in NVMe's unit of 100 us instead of 1,024 cycles (section
 "Coalescing-time ECO (release 1.3)"). The ECO chain on release 1.2's final
@@ -58,52 +60,97 @@ parasitics extracted from the routed database, all with 35 ps uncertainty,
 typical-only timing views are estimates.
 
 The following table gives each target with its measured figure, for
-release 1.2 and for release 1.3, the ECO'd block (run R28, fresh clone of
-942f00e, whose ECO repeated run R27's figures). Release 1.3's bench and
-mutant figures are those of the patched RTL in R28's sign-off run; stages
-before the ECO are release 1.2's.
+release 1.2, for release 1.3, the ECO'd block (run R28, fresh clone of
+942f00e, whose ECO repeated run R27's figures), and for the base of
+release 1.4 (run R29, working checkout, the flow of commit a256236).
+Release 1.3's bench and mutant figures are those of the patched RTL in
+R28's sign-off run; stages before the ECO are release 1.2's. Release 1.4
+is not finished: its ECO'd block and its release run from a fresh clone
+are still open (section "Release 1.4, in progress").
 
-| Target | Goal | Release 1.2 | Run | Release 1.3 (ECO, run R28) |
-|---|---|---|---|---|
-| Cycles per command issued, sustained | at most 8 | 6.50 | R22 sign-off bench | 6.50 |
-| Cycles per completion posted, sustained | at most 8 | 6.43 | R22 sign-off bench | 6.43 |
-| Last read beat to command IU | at most 10 | 9 cycles | R22 sign-off bench | 9 cycles |
-| Response IU to completion write request | at most 12 | 10 cycles | R22 sign-off bench | 10 cycles |
-| RTL coverage, lines and branches | 90%, 90% | 99.4%, 98.6% | R22 sign-off coverage | 99.4%, 98.6% |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | R22 sign-off mutants | 93.3%, 100% |
-| Standard cells | about 48,000 | 65,711 synthesized | R22 synthesis | 66,068 synthesized (patched RTL) |
-| Starting utilization | 53% | 52.9% | R22 outline | as release 1.2 |
-| Die outline (frozen) | 349.272 x 142.560 um | 49,792.2 um2 | R22 sign-off goals | unchanged (frozen passes) |
-| Setup at SS, placed | met | +3.0 ps | R22 placement | release 1.2's stage |
-| Register clock spread, placement RC | 80 ps | 48.1 ps | R22 clock tree | release 1.2's stage |
-| Clock insertion, placement RC | at most 350 ps | 319.8 ps latest | R22 clock tree | release 1.2's stage |
-| Global route overflow | 0 | 0 | R22 global route | release 1.2's stage |
-| Setup at SS, global route, repaired | met | +13.9 ps | R22 global route | release 1.2's stage |
-| Hold at FF, global route, repaired | met | +2.2 ps | R22 global route | release 1.2's stage |
-| Hold buffer area | under 10% | 8.27% | R22 cell mix | 8.26% |
-| Router markers after detailed routing | 0 | 0 | R22 detailed route | 0 |
-| Setup at SS, routed, before ECO | met | -36.3 ps | R22 detailed route | release 1.2's stage |
-| Hold at FF, routed, before ECO | met | -4.8 ps | R22 detailed route | release 1.2's stage |
-| Setup at SS, routed | met | +10.4 ps | R22 sign-off | +10.4 ps |
-| Hold at FF, routed | met | +2.1 ps | R22 sign-off | +2.1 ps |
-| Pins over the slew limit, routed | 0 | 0 (0.315 ns worst at SS) | R22 sign-off | 0 |
-| Clock pins over 60 ps slew at TT | 0 | 0 (50.9 ps worst) | R22 sign-off | 0 (50.9 ps worst) |
-| Register clock spread, routed | 80 ps | 54.7 ps SS, 42.8 ps FF | R22 clock report | 60.3 ps SS, 43.1 ps FF |
-| SRAM insertion, routed | at most 350 ps | 307.5 ps at SS (worst) | R22 clock report | 308.1 ps at SS (worst) |
-| SRAM skew to the registers, routed | at most 80 ps | 60.4 ps SS, 45.5 ps FF (worst) | R22 clock report | 65.4 ps SS, 45.9 ps FF (worst) |
-| Register insertion, routed, late arrival | at most 350 ps | 335.5 ps at SS (port registers 330.6 ps) | R22 clock report | 341.7 ps at SS (port registers 331.2 ps) |
-| Port register skew, routed | sign-off | 27.0 ps at SS | R22 sign-off clocks | 27.3 ps at SS |
-| SLVT share of cells | at most 35% | 11.6% | R22 cell mix | 11.6% |
-| Utilization, final |  | 58.8% | R22 outline | 58.8% |
-| Static IR drop, VDD and VSS | at most 3% | 1.95%, 1.94% | R22 sign-off ir | 1.95%, 1.94% |
-| Power at TT, workload activity |  | 76.8 mW | R22 sign-off power | 77.0 mW |
-| Cell area, routed |  | 14,804 um2 | R22 sign-off | 14,811 um2 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R22, R23 sign-off | SIGNOFF PASS, 29 checks (R27: 30, lock included) |
-| Timing model ports above sign-off | none | 0 of 9,120, at most 0.1 ps below | R23 views-compare | 0 of 9,120, at most 0.1 ps below |
+| Target | Goal | Release 1.2 | Run | Release 1.3 (ECO, run R28) | Release 1.4 base (run R29) |
+|---|---|---|---|---|---|
+| Cycles per command issued, sustained | at most 8 | 6.50 | R22 sign-off bench | 6.50 | 6.50 |
+| Cycles per completion posted, sustained | at most 8 | 6.43 | R22 sign-off bench | 6.43 | 6.43 |
+| Last read beat to command IU | at most 10 | 9 cycles | R22 sign-off bench | 9 cycles | 9 cycles |
+| Response IU to completion write request | at most 12 | 10 cycles | R22 sign-off bench | 10 cycles | 10 cycles |
+| RTL coverage, lines and branches | 90%, 90% | 99.4%, 98.6% | R22 sign-off coverage | 99.4%, 98.6% | 99.4%, 98.6% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | R22 sign-off mutants | 93.3%, 100% | 93.3%, 100% |
+| Standard cells | about 48,000 | 65,711 synthesized | R22 synthesis | 66,068 synthesized (patched RTL) | 65,711 synthesized |
+| Starting utilization | 53% | 52.9% | R22 outline | as release 1.2 | 52.9% |
+| Die outline (frozen) | 349.272 x 142.560 um | 49,792.2 um2 | R22 sign-off goals | unchanged (frozen passes) | 49,792.2 um2 |
+| Setup at SS, placed | met | +3.0 ps | R22 placement | release 1.2's stage | +3.0 ps |
+| Register clock spread, placement RC | 80 ps | 48.1 ps | R22 clock tree | release 1.2's stage | 46.2 ps |
+| Clock insertion, placement RC | at most 350 ps | 319.8 ps latest | R22 clock tree | release 1.2's stage | 317.9 ps latest |
+| Global route overflow | 0 | 0 | R22 global route | release 1.2's stage | 0 |
+| Setup at SS, global route, repaired | met | +13.9 ps | R22 global route | release 1.2's stage | +15.3 ps |
+| Hold at FF, global route, repaired | met | +2.2 ps | R22 global route | release 1.2's stage | +6.1 ps |
+| Hold buffer area | under 10%; release 1.4: at most 2% | 8.27% | R22 cell mix | 8.26% | 1.53% |
+| Router markers after detailed routing | 0 | 0 | R22 detailed route | 0 | 0 |
+| Setup at SS, routed, before ECO | met | -36.3 ps | R22 detailed route | release 1.2's stage | -30.1 ps |
+| Hold at FF, routed, before ECO | met | -4.8 ps | R22 detailed route | release 1.2's stage | -7.2 ps |
+| Setup at SS, routed | met | +10.4 ps | R22 sign-off | +10.4 ps | +10.5 ps |
+| Hold at FF, routed | met | +2.1 ps | R22 sign-off | +2.1 ps | +2.3 ps |
+| Pins over the slew limit, routed | 0 | 0 (0.315 ns worst at SS) | R22 sign-off | 0 | 0 (0.3198 ns worst at SS) |
+| Clock pins over 60 ps slew at TT | 0 | 0 (50.9 ps worst) | R22 sign-off | 0 (50.9 ps worst) | 0 (47.3 ps worst) |
+| Register clock spread, routed | 80 ps | 54.7 ps SS, 42.8 ps FF | R22 clock report | 60.3 ps SS, 43.1 ps FF | 47.0 ps SS, 37.4 ps FF |
+| SRAM insertion, routed | at most 350 ps | 307.5 ps at SS (worst) | R22 clock report | 308.1 ps at SS (worst) | 316.3 ps at SS (worst) |
+| SRAM skew to the registers, routed | at most 80 ps | 60.4 ps SS, 45.5 ps FF (worst) | R22 clock report | 65.4 ps SS, 45.9 ps FF (worst) | 56.9 ps SS, 54.2 ps FF (worst) |
+| Register insertion, routed, late arrival | at most 350 ps | 335.5 ps at SS (port registers 330.6 ps) | R22 clock report | 341.7 ps at SS (port registers 331.2 ps) | 330.9 ps at SS (port registers 324.2 ps) |
+| Port register skew, routed | sign-off | 27.0 ps at SS | R22 sign-off clocks | 27.3 ps at SS | 21.7 ps at SS |
+| SLVT share of cells | at most 35% | 11.6% | R22 cell mix | 11.6% | 13.3% |
+| Utilization, final |  | 58.8% | R22 outline | 58.8% | 56.6% |
+| Static IR drop, VDD and VSS | at most 3% | 1.95%, 1.94% | R22 sign-off ir | 1.95%, 1.94% | 1.95%, 2.07% |
+| Power at TT, workload activity | release 1.4: at most release 1.3's | 76.8 mW | R22 sign-off power | 77.0 mW | 76.83 mW (76.836 in R28) |
+| Cell area, routed | release 1.4: at most 14,000 um2 with the ECO | 14,804 um2 | R22 sign-off | 14,811 um2 | 13,799 um2 (ECO open) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R22, R23 sign-off | SIGNOFF PASS, 29 checks (R27: 30, lock included) | SIGNOFF PASS, 29 checks |
+| Timing model ports above sign-off | none | 0 of 9,120, at most 0.1 ps below | R23 views-compare | 0 of 9,120, at most 0.1 ps below | 0 of 9,124, at most 0.1 ps below |
 
 The planned 48,000 cells were corrected to the first synthesis in the
 specification (section 11). The largest item is the per-queue command
 sequence number file of 8,192 flip-flops.
+
+## Release 1.4, in progress
+
+Release 1.4 recovers the cell area that the order of the scan chains
+cost, and has sign-off time the scan enable tree. The RTL is unchanged.
+
+- The tree stage stitches the 16 chains again by clock leaf, after its
+  padding and SRAM clocks and before repair (flow/scan_order.tcl; clock
+  and route document, section 2.6). The dry run on release 1.3's
+  placement (`make scan-order-dry`, run R29a) cut the scan links short of
+  global route's 8 ps hold margin from 11,411 to 1,248, for 59 mm more
+  scan wire.
+- Run R29 built the recovered base and gave **SIGNOFF PASS** (29 checks)
+  with 2,070 hold buffers, 1.53% of the cell area (release 1.3: 11,989,
+  8.27%), cell area 13,798.9 um2 (14,803.6), power 76.833 mW (76.836),
+  setup +10.5 ps and hold +2.3 ps, and the clock report, every own check,
+  the chain check of the final DEF and the model comparison passing
+  (runs/r29_scan_order.rst). Release 1.3's figures are taken from its
+  databases in runs/r28_baseline.rst.
+- Sign-off's shift mode no longer holds `scan_en`: the enable is timed as
+  a data input with the shift budget at every scan flop, clock gate and
+  SRAM enable (worst hold +58.7 ps at FF in R29), the shift models carry
+  its arcs, and sign-off counts one exception instead of two.
+- The release's own targets stand in the configurations as goals (power
+  no higher than release 1.3's, 14,000 um2 of cell area on the ECO'd
+  block) and in the own checks (hold buffers at most 2% of cell area,
+  routed clock figures of the ECO'd block at most 5 ps above release
+  1.3's, `make clock-report CLOCK_REFERENCE=flow/clock_reference.toml`).
+- The ECO's stages now buffer for hold only the endpoints of its own cone,
+  up to the base's sign-off hold slack, stitch each new flop beside a flop
+  of its clock leaf, and check the chains against the base's chain list.
+  The logic stage's dry run on the recovered base added the same 48 cells
+  and removed the same 4 as on release 1.2, so the frozen exceptions and
+  size goals stand.
+
+Open in release 1.4: the ECO on the recovered base through its sign-off
+(`make eco-signoff`), its views under eco/views, the ECO notice and the
+patched documents with the new figures, and the release run of both parts
+from a fresh clone. Until the ECO is run again, eco/views and the ECO
+notice describe release 1.3's ECO on release 1.2's base, and the ECO
+configuration's `rebuilt` check would fail on the shift models, which now
+carry `scan_en` arcs.
 
 ## Releases
 
@@ -325,6 +372,13 @@ done, listed so that they are not lost):
   unconnected until run R27, while run R26's sign-off named only the 7
   flops' pins. The stages now connect them and count them; why sign-off
   named only the flops was not traced.
+- Release 1.4's base (R29) meets the slew limit at SS by 0.2 ps
+  (`u_builder.csn[8052]` D at 0.3198 ns against 0.32 ns), and its ECO has
+  not been run yet, so the ECO's setup repair may have to add to it.
+- The leaf order adds 59 mm of scan wire (about 6% of the block's wire);
+  the tree builder's leaves in the CSN file are wide. The choice rule was
+  picked after an offline trial of a few rules on a dump of the dry run's
+  database, a Python script that is not in the repository.
 - The ECO's logic stage matches logic by random simulation. A false match
   between two functions that differ only on rare patterns would pass the
   stage and is left to sign-off's equivalence check, which passed on the
@@ -371,9 +425,9 @@ done, listed so that they are not lost):
   write_timing_model, which carries no variation, and the input
   constraints are scalars. The early and late clock-to-output arcs are
   told apart by an `sdf_cond` label alone, which OpenSTA keeps and a timer
-  that pairs it with a `when` condition may not. `scan_en` has no arc in
-  either mode, since sign-off holds it in both (integration notes, section
-  8.4).
+  that pairs it with a `when` condition may not. `scan_en` has arcs in
+  the scan shift models only, since functional mode holds it at 0
+  (integration notes, section 8.4).
 - Two mutants survive the bench (sign-off mutants, 28 of 30 caught). A
   clock inverted at one CSN clock gate changes no port, since that word is
   never read and written in one cycle in functional operation. One FC
