@@ -128,12 +128,26 @@ ECO_ROUTE_INPUTS := $(ECO_FLOW)/7_2_eco_repair.odb eco/eco_route.tcl eco/wire_ch
 
 $(ECO_FLOW)/7_3_eco_route.stamp: $(ECO_FLOW)/7_2_eco_repair.odb FORCE
 	$(call eco_stamp,$(ECO_ROUTE_INPUTS))
+# A route that stops on pins without access (DRT-1231) runs again with
+# their nets unwired, at most three times in all.
+define eco_route_attempts
+rm -f $(2).pins $@.new; \
+for attempt in 1 2 3; do \
+    FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_IN=$(1) ECO_ROUTE_NETS=$(3) ECO_ROUTE_PINS=$(2).pins \
+        ECO_ROUTE_OUT=$@.new ECO_ROUTE_REPORT=$(2) \
+        /usr/bin/time -f "eco_route: %e s, peak %M kB" openroad -no_init -exit eco/eco_route.tcl 2>&1 \
+        | tee $(2).log | grep -E "^eco_route:|DRT-0199|Error|ERROR"; \
+    test -s $@.new && break; \
+    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2).log); \
+    test -n "$$pins" || exit 1; \
+    echo "$$pins" >> $(2).pins; echo "eco_route: attempt $$attempt stopped on pins without access: $$pins"; \
+done; \
+test -s $@.new
+endef
+
 $(ECO_FLOW)/7_3_eco_route.odb: $(ECO_FLOW)/7_3_eco_route.stamp
-	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_IN=$(ECO_FLOW)/7_2_eco_repair.odb \
-	    ECO_ROUTE_NETS=$(ECO_FLOW)/7_2_eco_repair.nets ECO_ROUTE_OUT=$@.new ECO_ROUTE_REPORT=$(ECO_FLOW)/7_3_eco_route \
-	    /usr/bin/time -f "eco_route: %e s, peak %M kB" openroad -no_init -exit eco/eco_route.tcl 2>&1 \
-	    | tee $(ECO_FLOW)/7_3_eco_route.log | grep -E "^eco_route:|DRT-0199|Error|ERROR"
-	WIRES_BEFORE=$(BASE_FLOW)/7_final.odb WIRES_AFTER=$@.new WIRES_LISTED=$(ECO_FLOW)/7_2_eco_repair.nets \
+	@$(call eco_route_attempts,$(ECO_FLOW)/7_2_eco_repair.odb,$(ECO_FLOW)/7_3_eco_route,$(ECO_FLOW)/7_2_eco_repair.nets)
+	WIRES_BEFORE=$(BASE_FLOW)/7_final.odb WIRES_AFTER=$@.new WIRES_LISTED=$(ECO_FLOW)/7_3_eco_route.routed \
 	    WIRES_REPORT=$(ECO_FLOW)/7_3_eco_route.wires openroad -python -no_init -exit eco/wire_changes.py 2>&1 \
 	    | grep -E "^wire_changes:|Error|ERROR"
 	@test -s $@.new && mv -f $@.new $@
@@ -178,14 +192,11 @@ $(ECO_FLOW)/7_5_eco_route.stamp: $(ECO_FLOW)/7_4_eco_setup.odb FORCE
 # With no net changed by the setup repair, the routed database stands as it
 # is, since a route of no net would still tile the whole die.
 $(ECO_FLOW)/7_5_eco_route.odb: $(ECO_FLOW)/7_5_eco_route.stamp
-	@if [ -s $(ECO_FLOW)/7_4_eco_setup.nets ]; then \
-	    FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_IN=$(ECO_FLOW)/7_4_eco_setup.odb \
-	    ECO_ROUTE_NETS=$(ECO_FLOW)/7_4_eco_setup.nets ECO_ROUTE_OUT=$@.new ECO_ROUTE_REPORT=$(ECO_FLOW)/7_5_eco_route \
-	    /usr/bin/time -f "eco_route: %e s, peak %M kB" openroad -no_init -exit eco/eco_route.tcl 2>&1 \
-	    | tee $(ECO_FLOW)/7_5_eco_route.log | grep -E "^eco_route:|DRT-0199|Error|ERROR"; \
-	else echo "eco_route: the setup repair changed no net, so the first route stands" | tee $(ECO_FLOW)/7_5_eco_route.log; \
-	    cp $(ECO_FLOW)/7_4_eco_setup.odb $@.new; fi
-	cat $(ECO_FLOW)/7_2_eco_repair.nets $(ECO_FLOW)/7_4_eco_setup.nets | sort -u > $(ECO_FLOW)/7_5_eco_route.listed
+	@if [ ! -s $(ECO_FLOW)/7_4_eco_setup.nets ]; then \
+	    echo "eco_route: the setup repair changed no net, so the first route stands" | tee $(ECO_FLOW)/7_5_eco_route.log; \
+	    cp $(ECO_FLOW)/7_4_eco_setup.odb $@.new; : > $(ECO_FLOW)/7_5_eco_route.routed; \
+	else $(call eco_route_attempts,$(ECO_FLOW)/7_4_eco_setup.odb,$(ECO_FLOW)/7_5_eco_route,$(ECO_FLOW)/7_4_eco_setup.nets); fi
+	cat $(ECO_FLOW)/7_3_eco_route.routed $(ECO_FLOW)/7_5_eco_route.routed | sort -u > $(ECO_FLOW)/7_5_eco_route.listed
 	WIRES_BEFORE=$(BASE_FLOW)/7_final.odb WIRES_AFTER=$@.new WIRES_LISTED=$(ECO_FLOW)/7_5_eco_route.listed \
 	    WIRES_REPORT=$(ECO_FLOW)/7_5_eco_route.wires openroad -python -no_init -exit eco/wire_changes.py 2>&1 \
 	    | grep -E "^wire_changes:|Error|ERROR"

@@ -31,6 +31,26 @@ foreach name $listed {
     dict set changed $name 1
 }
 
+# A pin that the router found no access to in an earlier attempt (DRT-1231,
+# on a kept net beside the new cells) stops the whole route. Its net loses
+# its wire and is routed with the changed nets, and the nets routed are
+# written for the check of moved wires.
+if {[info exists ::env(ECO_ROUTE_PINS)] && [file exists $::env(ECO_ROUTE_PINS)]} {
+    foreach pin [split [string trim [read [set channel [open $::env(ECO_ROUTE_PINS)]]]] "\n"] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no pin $pin" }
+        set net [$iterm getNet]
+        if {[dict exists $changed [$net getName]]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set changed [$net getName] 1
+        puts "eco_route: net [$net getName] of pin $pin routed again"
+    }
+    close $channel
+}
+set channel [open $reports.routed w]
+puts $channel [join [dict keys $changed] "\n"]
+close $channel
+
 # Nets of two or more pins without a wire. The router would route an
 # unlisted one silently.
 proc unwired_nets {} {
