@@ -35,3 +35,4 @@ R28a,nqe,signoff,10.4,0.0,2.1,0,0,14804,65711,3dded57,r28_release_1_3.rst
 R28,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,66068,942f00e,r28_release_1_3.rst
 R29a,nqe,scan-order-dry,,,,,,,,1e8f7a5,r29_scan_order.rst
 R29,nqe,signoff,10.5,0.0,2.3,0,0,13799,65711,9dfdab1,r29_scan_order.rst
+R30,nqe-eco,eco-route,,,,,466,,,bf5b783,r30_eco_recovered_base.rst

@@ -144,8 +144,14 @@ cost, and has sign-off time the scan enable tree. The RTL is unchanged.
   and removed the same 4 as on release 1.2, so the frozen exceptions and
   size goals stand.
 
-Open in release 1.4: the ECO on the recovered base through its sign-off
-(`make eco-signoff`), its views under eco/views, the ECO notice and the
+Run R30 ran the ECO on the recovered base (runs/r30_eco_recovered_base.rst).
+Its logic stage matched the base's chains and its hold repair needed no
+buffer, but its first route did not finish: after two stops on kept pins
+without access, which the stage now unwires and routes again, the router
+came down to 3 markers and then grew to 466 by its last pass.
+
+Open in release 1.4: the ECO's route on the recovered base, the rest of
+the ECO through its sign-off (`make eco-signoff`), its views under eco/views, the ECO notice and the
 patched documents with the new figures, and the release run of both parts
 from a fresh clone. Until the ECO is run again, eco/views and the ECO
 notice describe release 1.3's ECO on release 1.2's base, and the ECO
