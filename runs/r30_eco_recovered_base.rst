@@ -12,7 +12,7 @@ R30 The Coalescing-Time ECO on the Recovered Base
 
 Run R30 is ``make eco-logic`` and then ``make eco-checks`` in the working
 checkout on run R29's final database, with the ECO stages of commit
-a256236 and the route retry of the commit that adds this record. It was
+a256236 and the route retry of commit bf5b783. It was
 stopped by the first route, and no ECO'd database was written.
 
 2. Logic and repair
