@@ -57,8 +57,12 @@ on them::
 4. Open
 =======
 
-The three markers that stayed from pass 6 were not located, since the
-router writes its report only after the last pass. The next attempt must
-bound the passes where the markers stop falling and report them, then find
-their nets. The setup repair, the second route, the final database, the
-ECO's views and its sign-off were not run.
+A probe of the same route with the passes bounded at 20 (DETAIL_ITERATIONS=20,
+outside make, its database not kept) ended with the same 3 markers, all
+end-of-line keep-outs on M2 between the kept net ``_017839_`` and a pin of
+the new flop ``u_coalesce.prescaler[2]`` at (264.48, 47.90) um. The logic
+stage had reported 2 kept M2 crossings over the new cells' pins, so the
+flop sits under a kept wire that the router may not move far enough. The
+fix, not yet made, is to unwire such crossing nets with the changed nets or
+to place the flop clear of them. The setup repair, the second route, the
+final database, the ECO's views and its sign-off were not run.

@@ -148,7 +148,8 @@ Run R30 ran the ECO on the recovered base (runs/r30_eco_recovered_base.rst).
 Its logic stage matched the base's chains and its hold repair needed no
 buffer, but its first route did not finish: after two stops on kept pins
 without access, which the stage now unwires and routes again, the router
-came down to 3 markers and then grew to 466 by its last pass.
+came down to 3 markers and then grew to 466 by its last pass. The 3 lie
+between a kept M2 wire and a pin of the new flop `u_coalesce.prescaler[2]`.
 
 Open in release 1.4: the ECO's route on the recovered base, the rest of
 the ECO through its sign-off (`make eco-signoff`), its views under eco/views, the ECO notice and the
