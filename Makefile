@@ -175,6 +175,4 @@ include ci.mk
 include checks.mk
 include flow/backend.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/report.mk
 include reports.mk

@@ -16,7 +16,9 @@ plan. Each looked for one class of fault (ordinary operation, limits and mode
 changes, budgets) by working concrete cases through the plan step by step and
 recomputing its figures. Only faults shown with a failing case were reported,
 and the plan was then fixed. The revised plan went through a second review of
-the same kind, which gave cases SR-1 to SR-5. The plan of release 1.4 (scan
+the same kind, which gave cases SR-1 to SR-5. The change of the coalescing
+timer unit to 100 us, taken as an ECO after the release, gave cases EC-1 to
+EC-5. The plan of release 1.4 (scan
 chains ordered by the clock tree, the scan enable timed in shift mode and the
 coalescing-time ECO applied again) gave cases RC-1 to RC-5.
 
@@ -218,6 +220,65 @@ numbers refer to the Valladolid-NQE Queue Engine Datasheet (the datasheet).
        synthesis.
      - ``+test=workload`` (CSN of every IU), ``+test=delete`` (restart at 0),
        the first synthesis record
+   * - EC-1
+     - The timer ECO needs new bench checks, and a run for each takes the
+       bench past twelve runs. The longer timer also breaks existing runs. A
+       queue with time threshold 1 waits up to 85,001 cycles for its last
+       interrupt, beyond the drains of 10,000 to 60,000 cycles and the
+       watchdog's 30,000 quiet cycles, and at threshold 2 three measurements
+       pass the run limit of 200,000 cycles.
+     - serious
+     - The checks go into existing runs. ``coalesce`` measures the window in
+       cycles at time thresholds 1 and 2 and sends a settings packet while a
+       timer runs, and ``delete`` and ``reset`` each run a timer across the
+       delete or reset. The scoreboard keeps the latest cycle at which each
+       running timer may raise its request, and the drains and the watchdog
+       of every run wait past it. The run limit of ``coalesce`` grows to
+       three timer units and 20,000 cycles. The bench keeps its twelve runs
+       and its time limit.
+     - ``+test=coalesce`` (windows at time thresholds 1 and 2, thresholds
+       lowered to 2, 1 and 0 while timers run), ``+test=delete`` (request
+       after the delete, none after a create behind it), ``+test=reset`` (no
+       request after the reset), ``+test=workload`` and ``+test=stress``
+       (drains past the last timer)
+   * - EC-2
+     - The ECO copies register cones into the routed netlist. A cone copied
+       without the clock gate that synthesis gave its enable advances the
+       register every cycle. A copied clock gate keeps its test enable tied
+       low, so scan shift stops at it.
+     - serious
+     - The prescaler's 7 flip-flops have a synchronous reset ahead of their
+       enable, which the synthesis clock gating leaves alone, so they are
+       clocked by ``clk`` with the enable as logic in front of D. Synthesis of
+       the coalescer gives 18 clock gates before and after the change.
+     - the ECO stage and its sign-off configuration, scan shift simulation
+       of the ECO database (not yet run)
+   * - EC-3
+     - The datasheet and the interface specification are edited in place.
+       The released database, built with a timer unit of 1,024 cycles, then
+       contradicts its own specification, and so does its bench.
+     - minor
+     - The ECO is kept as one patch of the RTL, reference model, tests and
+       documents, applied to a copy of the release. The base keeps its
+       documents.
+     - keeping the change as a patch applied to a copy
+   * - EC-4
+     - The ECO's sign-off configuration reads the release's locked limits. A
+       limit that the ECO changes breaks the release lock, and a limit left
+       shared is not locked for the ECO.
+     - minor
+     - The ECO's configuration has its own limits file, locked on its own.
+     - the ECO stage and its sign-off configuration
+   * - EC-5
+     - The final database is filled, so the prescaler's cells find no free
+       site until the fill is removed. Cells placed among routed neighbours
+       also move their wires, and a reroute bound that counts only the ECO's
+       own nets fails.
+     - serious
+     - The fill is removed before the cells are placed and added again after
+       the reroute. The reroute bound allows for the nets of neighbouring
+       cells as well as the ECO's own.
+     - the ECO stage and its sign-off configuration
    * - RC-1
      - Lockup latches between clock leaves would stop the ECO's logic stage
        and its chain trace, fail the structure check without an allowance,

@@ -81,6 +81,13 @@ output registers that synthesis names after their port, 1,724 in all.
 Every register and SRAM is within the 350 ps insertion and 80 ps skew
 targets at both corners.
 
+The coalescing-time ECO of release 1.3 (ECO notice) adds 7 flops on four
+ungated leaves and buffers two reset leaves. On run R27's ECO'd database
+the clock report gives a latest register of 341.7 ps at SS (a new
+prescaler flop), port registers at 331.2 ps and a register spread of
+60.3 ps at SS and 43.1 ps at FF, and every register and SRAM is within the
+targets at both corners.
+
 2.2 Reset
 ---------
 
@@ -150,9 +157,9 @@ is below the queue size and that the queue exists.
   head doorbell must not pass entries not yet consumed. A violation is not detected
   and can repeat or lose commands.
 * The association entry that a create names is written before the create.
-* Both rings of a deleted queue stay mapped until the reads and completion
-  writes still in flight for them have finished, since some can follow the
-  end of the delete (interface specification, section 6.2).
+* Both rings of a deleted queue stay mapped until the delete has ended,
+  which the host sees when ``dbc_`` accepts the third beat sent after the
+  delete.
 * MSI-X requests do not count completions, and a request can cover no new
   entry.
 
@@ -192,7 +199,8 @@ external delay.
 
 In scan shift all ports have 4,000 ps. Inputs are assumed to be driven by a
 BUFx4_ASAP7_75t_L and outputs to see 4 fF. Each functional pin connects
-only to its port register, so no SRAM or core logic shares these budgets.
+only to its port register, except ``hwr_ready``, which also records the
+write in the coalescer and the completion writer within the same budget.
 
 6. Scan
 =======
@@ -215,18 +223,23 @@ shift period later.
 
 Each scan flop keeps the inverted state of the flop that synthesis chose, so
 every stage inverts, and a chain of odd length delivers the complement of
-what was shifted in. The scan shift simulation of run R29's final netlist
-gives the chains below (``make own-checks``); each shifted four patterns
-through.
+what was shifted in. The coalescing-time ECO of release 1.3 stitches its
+7 new flops into chains 8 (four) and 9 (three), so chain 9 now delivers
+the complement too, and test patterns must be generated again. The scan
+shift simulation of run R27's ECO'd netlist gives the chains below (``make
+eco-checks``); each shifted four patterns through. Release 1.2 had chain 8
+of 1,259 and chain 9 of 1,258 flops (20,137 in all).
 
-.. table:: Scan chains, run R29
+.. table:: Scan chains, run R27 (release 1.3)
 
    ================================  ======  ========  ==========
    Chains                            Count   Flops     scan_out
    ================================  ======  ========  ==========
-   0, 2, 4, 6, 9, 11, 13             7       1,258     true
-   1, 3, 5, 7, 8, 10, 12, 14, 15     9       1,259     inverted
-   All                               16      20,137
+   0, 2, 4, 6, 11, 13                6       1,258     true
+   1, 3, 5, 7, 10, 12, 14, 15        8       1,259     inverted
+   9                                 1       1,261     inverted
+   8                                 1       1,263     inverted
+   All                               16      20,144
    ================================  ======  ========  ==========
 
 7. Hand-off views
@@ -258,7 +271,7 @@ sign-off's rebuilt check compares them with those just built.
 The SRAMs are ASAP7 fakeram macros with typical-only timing views, derated by
 a further 10% at both corners. Internal timing on SRAM paths is therefore an
 estimate. The Liberty models do not depend on it, because each functional
-port arc ends or starts at a port register.
+port arc ends or starts at a flip-flop.
 
 8. Timing models
 ================
@@ -277,6 +290,11 @@ to ``clk``. Functional mode holds it at 0, so the functional models carry
 no arc for it. The other 210 pins without an arc are the unread
 ``frx_data`` bits and ``hrd_last`` and the outputs tied low, which both
 modes hold constant.
+
+Release 1.3's models (the ECO's views) differ from release 1.2's by at
+most 5.93 ps, on the clock's max_clock_tree_path at SS, and by at most
+1.53 ps on any other arc at SS and 0.84 ps at FF (``make eco-lib-diff``).
+Pins, pin order and outline are unchanged.
 
 A model is read with the hand-off SDC of its mode, and the Tcl variable
 ``nqe_corner`` must be set to ``slow`` or ``fast`` before the SDC is read.

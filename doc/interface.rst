@@ -226,8 +226,8 @@ output valid is high, with the output ready high and no other traffic.
    4     ftx\_    one command IU per entry, three beats               6 cycles from the entry's
                                                                       second beat, 10 at most
    5     frx\_    response IU on the IU's exchange ID                 FC engine
-   6     hwr\_    completion entry in the next CQ slot of q           8 cycles from the response,
-                                                                      12 at most
+   6     hwr\_    completion entry in the next CQ slot of q           9 or 10 cycles from the
+                                                                      response, 12 at most
    7     msi\_    request for vector q                                after the ``hwr_`` transfer
                                                                       (section 4.4)
    ====  =======  ==================================================  ==========================
@@ -251,7 +251,9 @@ datasheet, are given below.
    hrq_addr                  SQ base + 64 x slot of the first entry requested
    hrq_count                 entries from that slot to the SQ tail, limited to 4, to the
                              end of the ring and by the credit of section 4.3
-   hrq_tag                   a tag whose previous request has received all its beats
+   hrq_tag                   a tag whose previous request has received all its beats and
+                             whose entries have all been taken for issue (their IUs can
+                             still wait for ``ftx_ready``)
    ftx_data, beat 0          header in lanes 0-23, entry bytes 0-7 in lanes 24-31
    ftx_data, beat 1          entry bytes 8-39
    ftx_data, beat 2          entry bytes 40-63 in lanes 0-23, zero in lanes 24-31
@@ -303,8 +305,8 @@ These rules hold at the ports for each created queue.
 
 A completion is counted when its ``hwr_`` transfer takes place. The count
 threshold c and the time threshold t come from the coalescing settings packet
-and are both 0 after a create. The request for vector N follows the rule
-below.
+and are both 0 after a create. The time threshold counts in units of 84,992
+cycles (100 us). The request for vector N follows the rule below.
 
 .. table:: Interrupt requests
 
@@ -313,15 +315,25 @@ below.
    ==========  =================================================================
    t = 0       after each completion of queue N
    t > 0       at the (c + 1)-th completion counted since the last due interrupt,
-               or at the t-th pass of the walker after the first of them, which
-               is (t - 1) x 1,024 to t x 1,024 cycles after it, whichever is first
+               or at the t-th timer visit after the first of them, whichever is
+               first
    ==========  =================================================================
+
+A queue's timer visits are 84,992 cycles apart, at a phase that no completion
+sets. ``msi_valid`` therefore rises (t - 1) x 84,992 + 9 to t x 84,992 + 9
+cycles after the ``hwr_`` transfer of the completion that starts the timer
+(9 to 85,001 cycles for t = 1), and 7 to 11 cycles after the transfer of a
+completion that makes the interrupt due. The windows hold while no other
+completion, settings packet or request is in the way. The datasheet, section
+3.3, derives them.
 
 A request is made only while the queue's interrupt enable, set at its create,
 is 1. For each completion of such a queue, a request for its vector
 transfers on ``msi_`` after the completion's ``hwr_`` transfer, unless a
-create of the queue clears its coalescing state first. Requests of different
-vectors leave in round-robin order, so one can wait behind others.
+create of the queue clears its coalescing state first. Vectors are taken for
+requests in round-robin order among those pending, up to three requests ahead
+of ``msi_``, so a vector that falls due later waits behind those already
+taken, whatever its number (datasheet, section 3.3).
 
 5. Reset
 ========
@@ -414,21 +426,28 @@ given below.
    * - ``dbc_``
      - Doorbells for q after the delete are dropped until q is created again.
    * - ``hrq_``, ``hrd_``
-     - No read request of q is started after the delete. The delete ends only
-       after every read of q has received all of its beats, and their data is
-       dropped. No read of the old SQ is therefore open when the delete ends.
+     - A read request of q can still rise up to 4 cycles after the delete
+       reaches queue state (``hwr_`` row), later only while ``hrq_ready`` is
+       low ahead of it. None starts after that. The delete ends only after
+       every read of q has received all of its beats, so no read of the old SQ
+       is open when the delete ends.
    * - ``ftx_``
-     - IUs of q can still leave for entries issued before the delete marked
-       the queue's tags stale, also after the delete has ended when
-       ``ftx_ready`` is low. Their exchanges become orphans. No IU of any
-       queue is issued during the context sweep.
+     - IUs of q can still leave for entries taken for issue before the delete
+       marked the queue's tags stale, also after the delete has ended when
+       ``ftx_ready`` is low. Their exchanges become orphans. The tags are
+       marked only once no fetch of q is in flight, and a fetch that waits for
+       a free read tag can hold the marking back by hundreds of cycles. An
+       entry of q whose last beat arrives after the delete's ``dbc_`` transfer
+       is issued or dropped (order free). No IU of any queue is issued during
+       the context sweep.
    * - ``frx_``
      - ``frx_ready`` can stay low for the length of the sweep (several hundred
        cycles). A response on an orphan is accepted, releases its exchange and
        posts nothing.
    * - ``hwr_``
      - A completion of q that has not taken its CQ slot when the delete
-       reaches queue state, a few cycles after the packet, is dropped. This
+       reaches queue state, 2 to 5 cycles after its ``dbc_`` transfer, or after
+       the operation of a packet still waiting ahead of it, is dropped. This
        includes completions staged behind ``hwr_ready`` low. Those that took
        their slot earlier are written to the old ring, and the delete ends only
        after they have transferred on ``hwr_``. No write to the old CQ follows
@@ -436,7 +455,10 @@ given below.
    * - ``msi_``
      - A request for vector q can still appear after the delete, from a due
        interrupt or the timer of completions counted before it. It covers
-       only entries of the old ring.
+       only entries of the old ring. A timer's request rises at most
+       t x 84,992 + 9 cycles after the end of the delete (21,672,969 cycles,
+       25.5 ms, for t = 255) when no other request is in the way, and a
+       create of q before then removes it.
 
 A create of q that follows the delete takes effect after the delete has
 ended. The new queue then starts clean at the ports. Reads start at slot 0
@@ -467,8 +489,9 @@ The outcomes where exchanges or entry buffers are shared are given below.
        ``hrd_ready`` can fall. No beat is lost or reordered, and the command
        latency bound holds.
    * - All 32 tags in use
-     - No read request is made until a tag has received all its beats and its
-       entries have issued.
+     - No read request is made until there is a tag whose previous request has
+       received all its beats and whose entries have all been taken for issue
+       (their IUs can still wait for ``ftx_ready``).
    * - Association entry rewritten while IUs of its queues are in flight
      - IUs built before the packet keep the old port and ID, later ones take
        the new values (order free at the boundary).
@@ -489,13 +512,21 @@ The outcomes at ``msi_`` are given below.
        transfer of every completion it covers. Order beyond the ports is the
        fabric's duty.
    * - Two due interrupts of one vector
-     - One request, when the second falls due before the first has left the
-       pending bits. Otherwise two. The number of requests is no count of
-       completions.
+     - One request when the second falls due before the first has left the
+       pending bits, otherwise two. A vector leaves the pending bits when its
+       request enters the ``msi_`` port register, where at most one request
+       waits ahead of it (datasheet, section 3.3). The number of requests is
+       no count of completions.
    * - Coalescing settings with completions in flight
-     - The new thresholds apply from the next completion counted after the
+     - The new thresholds apply from the next completion counted, and the
+       time threshold also from the queue's next timer visit, after the
        packet reaches the coalescer. The count and timer are kept (order free
-       at the boundary).
+       at the boundary). The interrupt falls due at the first visit at which
+       the timer reaches the new threshold, which is the next visit if the
+       timer has already reached or passed it. With t = 0 the timer raises
+       nothing, and the completions already counted are covered by the next
+       completion's request. A count threshold at or below the count already
+       reached makes the next completion's interrupt due.
 
 6.5 Traffic from before a reset
 -------------------------------
@@ -516,6 +547,9 @@ The outcomes for transfers that straddle a reset are given below.
    * - Response of an exchange opened before the reset
      - The FC engine drops it and finishes its aborts before it accepts the
        first command IU after the reset, holding ``ftx_ready`` low until then.
+   * - Coalescing timer running at the reset
+     - No request follows for completions counted before the reset.
+       Completions counted after it follow section 4.4.
    * - Read data for a tag requested before the reset
      - Accepted and dropped. All such beats must transfer before the first
        read request after the reset, which comes in cycle H+1027 at the

@@ -51,14 +51,16 @@ with the fresh-ID counter and free FIFO, the coalescing state and the MSI-X
 pending set. Each call is one transaction: a doorbell or configuration
 packet, a grant with its fetch and report, the arrival of an entry, the issue
 of one IU, a response, the CQ slot and host write of a completion, a walker
-visit and an MSI-X request. Tags retire in fetch order per queue as soon as
-all their entries are issued, and the SQ head moves to the end of the tag,
-wrapped at the queue size.
+round (with timer visits in one round of 83) or one timer visit, and an
+MSI-X request. Tags retire in fetch order per queue as soon as all their
+entries are issued, and the SQ head moves to the end of the tag, wrapped at
+the queue size.
 
 Cycle timing, back-pressure and the port registers are not modelled. The host
 write is counted by the coalescer when the slot is taken, and the grant,
 fetch and report of a queue are one step, so a wake can never meet a grant in
-flight.
+flight. The interrupt window of a time threshold is given in cycles by a
+function of the model, as the datasheet derives it in section 3.3.
 
 2.2 Tests
 ---------
@@ -88,6 +90,12 @@ They run in under a second.
    test_free_fifo_order_after_fresh_ids   freed ID reused once the fresh IDs are spent
    test_count_threshold                   interrupt at count threshold plus one
    test_time_threshold_uses_last_ie       timer interrupt raised only if the last completion had ie
+   test_timer_unit                        84,992 cycles, within 0.1% of 100 us at 850 MHz
+   test_time_threshold_window             windows in cycles at time thresholds 0, 1, 2 and 255
+   test_timer_advances_once_in_83_rounds  a timer visit in one walker round of every 83
+   test_settings_keep_running_timer       threshold lowered while a timer runs, then set to 0
+   test_timer_across_delete_and_create    timer interrupt after a delete, none after a create
+   test_reset_clears_timers               no timer interrupt after a reset, prescaler at 0
    test_vector_file                       comment lines, word count and a header beat of the file
    =====================================  ==============================================================
 

@@ -205,14 +205,61 @@ slots less the outstanding count.
 --------------
 
 The coalescer counts each completion when its ``hwr_`` transfer takes place.
-When the queue's count reaches its count threshold plus one, or the time
-threshold is 0, an interrupt is due. A walker visits every queue once every
-1,024 cycles and advances the timer of each queue with a non-zero count; when
-the timer reaches a non-zero time threshold an interrupt is due. A due
-interrupt clears the count and the timer. It is raised on ``msi_`` only if the
-queue's interrupt enable is set. Due interrupts of different vectors are
-raised in round robin order of the vector, and two due interrupts of one
-vector that are not yet raised give one request.
+When a completion takes the queue's count above its count threshold, or the
+time threshold is 0, an interrupt is due. A walker visits every queue once
+every 1,024 cycles. A prescaler shared by all queues marks one walker round
+in every 83, and in that round the walker advances the timer of each queue
+with a non-zero count. The timer unit is thus 84,992 cycles, which is 100 us
+at 850 MHz less 0.01%, the unit that the NVM Express Base Specification gives
+the aggregation time (section "Interrupt Coalescing"). When the timer reaches
+a non-zero time threshold, an interrupt is due. A due interrupt clears the
+count and the timer, and sets the vector's pending bit if the queue's
+interrupt enable is set.
+
+The coalescer takes one vector at a time from the pending bits into its
+output register, whenever that register is empty, in round robin order among
+the vectors then pending. The ``msi_`` port register and its skid buffer hold
+two more requests, so up to three vectors are taken ahead of ``msi_``, and a
+vector that falls due later waits behind them whatever its number. A vector
+leaves the pending bits when its request passes on to the port register. A
+due interrupt of a vector whose bit is still set gives no further request.
+
+The prescaler runs from reset and is not aligned to any completion, so the
+completion that starts a timer can fall anywhere in a timer unit. Later
+completions do not restart it. For a time threshold T of 1 or more,
+``msi_valid`` rises between (T - 1) x 84,992 + 9 and T x 84,992 + 9 cycles
+after the cycle of that completion's ``hwr_`` transfer. An interrupt that
+falls due at a completion rises 7 to 11 cycles after its transfer. The
+offsets come from the wait for the completion's pipeline slot, the walker's
+read slot, the MSI-X scan and the ``msi_`` port register. Both windows hold
+with the interrupt enable set, no count threshold reached and no other
+operation in the coalescer or request on ``msi_``. The window for some
+thresholds is given below.
+
+.. table:: Interrupt window
+
+   ==============  =====================  ======================
+   Time threshold  Earliest (cycles)      Latest (cycles)
+   ==============  =====================  ======================
+   0               7                      11
+   1               9                      85,001
+   2               85,001                 169,993
+   T               (T - 1) x 84,992 + 9   T x 84,992 + 9
+   255             21,587,977             21,672,969 (25.5 ms)
+   ==============  =====================  ======================
+
+A settings packet writes both thresholds, keeps the count and the timer and
+leaves the prescaler alone. The interrupt then falls due at the first timer
+visit at which the timer reaches the new time threshold, which is the next
+visit if the timer has already reached or passed it. A time threshold of 0
+raises nothing from the timer, and completions already counted are covered by
+the interrupt of the next completion. A queue delete does not reach the
+coalescer, so a running timer still raises its interrupt after the delete,
+within the window above. A create of the queue clears the count, the timer
+and a due interrupt that the coalescer has not yet taken from the pending
+bits. A reset clears the prescaler and every due interrupt that is not yet
+raised, and the first walker round after it is a timer round. No completion
+counted before the reset raises an interrupt after it.
 
 4. Entry and IU formats
 =======================
@@ -321,16 +368,19 @@ type, is dropped whole.
                                         25 interrupt enable, 30:26 association index
                                         (beat 1: SQ base address, beat 2: CQ base address)
    3     queue delete            1      none
-   4     coalescing settings     1      7:0 count threshold, 15:8 time threshold (units of 1,024 cycles)
+   4     coalescing settings     1      7:0 count threshold, 15:8 time threshold (units of 84,992 cycles)
    5     association entry       1      56:52 association index, 49:48 FC port, 47:0 association ID
    ====  ======================  =====  ===============================================================
 
-Base addresses are 4 KiB aligned (bits 11:0 are ignored). A doorbell value
-beyond the queue's size, and a doorbell for a queue that is not created, is
-dropped. A create of a created queue is dropped. A delete of a queue that is
-not created ends at once. A create sets the CQ phase to 1, the heads, tails,
-outstanding count and command sequence number to 0, and both coalescing
-thresholds to 0 (an interrupt for every completion).
+Bits that no field of the packet's type names are ignored. Base addresses are
+4 KiB aligned (bits 11:0 are ignored). A doorbell value beyond the queue's
+size, and a doorbell for a queue that is not created, is dropped. A settings
+packet for a queue that is not created still writes its thresholds, which
+only a timer left running by a delete uses. A create of a created queue is
+dropped. A delete of a queue that is not created ends at once. A create sets
+the CQ phase to 1, the heads, tails, outstanding count and command sequence
+number to 0, and both coalescing thresholds to 0 (an interrupt for every
+completion).
 
 6. Units
 ========
@@ -366,9 +416,9 @@ It reads the three words in its first cycle, captures them in the second,
 computes in the third (with the word forwarded from the operation ahead of it
 when both name one queue) and writes back in the fourth. Reads fall on even
 cycles of the pipeline's slot counter and writes on odd ones, so the
-single-port SRAMs never see a read and a write in one cycle. Completion slot
-requests have the highest priority, then head advances, fetches and decoder
-operations.
+single-port SRAMs never see a read and a write in one cycle. Head advances
+have the highest priority, then completion slot requests, fetches and decoder
+operations. A decoder operation that has lost one start slot takes the next.
 
 6.2 Exchange binder
 -------------------
@@ -493,9 +543,12 @@ order.
 2. The arbiter clears the queue's pending and blocked bits and waits until no
    grant of the queue is in flight. The fetcher waits until no fetch of the
    queue is in flight, marks the queue's live tags stale, and then waits until
-   every one of them has received all of its read data. A stale tag's entries
-   are dropped without issue, and its data without head advance. No host read
-   of the queue's ring is therefore open when the delete ends.
+   every one of them has received all of its read data. A fetch that waits
+   for a free read tag can hold the marking back by hundreds of cycles, and
+   entries of the queue that become ready meanwhile are still issued. A stale
+   tag's entries are dropped without issue, and its data without head
+   advance. No host read of the queue's ring is therefore open when the
+   delete ends.
 3. The binder holds the IU builder's issue, waits until every bind already
    selected has been written, and sweeps the contexts, marking the queue's
    bound exchanges as orphans. The sweep holds the banks alone, so no response
@@ -527,7 +580,7 @@ and ``scan_en`` itself as an input with the shift budget.
 
 The two fixed latencies are counted from the cycle of the transfer on the
 input port to the first cycle in which the output port's valid is high, with
-no contention. The planned stages are given below.
+no contention. The stages are given below.
 
 .. table:: Command latency budget
 
@@ -554,14 +607,20 @@ within 10 cycles of its own last beat.
    =====  =====================================================================
    0      response transfers on ``frx_``
    1      beat in the port register, context read
-   2      context captured, release
-   3      completion formed, staging bypass
-   4      slot request accepted, queue words read (one more cycle on odd slots)
-   5      words captured
-   6      slot computed
-   7      entry built into the ``hwr_`` output register
-   8      ``hwr_valid`` high (budget 12)
+   2      context word captured in its bank register
+   3      context returned to the parser, completion formed
+   4      release written, completion through the staging bypass, slot request
+   5      slot request accepted at a start slot, queue words read
+   6      words captured
+   7      slot computed
+   8      slot response captured by the completion writer
+   9      entry built into the ``hwr_`` output register
+   10     ``hwr_valid`` high (budget 12)
    =====  =====================================================================
+
+Queue state starts an operation only in every second cycle. A slot request
+that meets a start slot in cycle 4 is accepted at once, and the completion
+then takes 9 cycles.
 
 10. Throughput
 ==============
@@ -643,14 +702,18 @@ figures.
    ==================  ====================================================================
    workload            sustained traffic, FIGURE cycles_per_command, cycles_per_completion
    latency             FIGURE command_latency and completion_latency, per entry, no contention
-   reset               reset alone in mid-traffic, access in the first cycle after it
-   delete              delete and re-create in mid-traffic, late data and responses
+   reset               reset alone in mid-traffic, access in the first cycle after it,
+                       no MSI-X after it from a timer running across it
+   delete              delete and re-create in mid-traffic, late data and responses, the
+                       MSI-X of a timer running across the delete
    refetch             tails rung 1, 5 and 8 ahead, no entry fetched twice or missed
    exchanges           all 2,048 exchanges bound, released out of order and bound again
    cqfull              a CQ never drained, blocked high-class queues beside a low-class one,
                        a queue blocked on credit woken by its own CQ head doorbell, not a neighbour's
    terminate           every open exchange terminated by the FC engine
-   coalesce            count and time thresholds, MSI-X after its host writes
+   coalesce            count and time thresholds, MSI-X after its host writes, the
+                       interrupt window in cycles at time thresholds 1 and 2, a settings
+                       packet while a timer runs
    vectors             the reference model's IU and completion vectors
    stress              random mix with back-pressure on every output
    models              one case for each counterexample of the protocol models
@@ -664,6 +727,12 @@ a61811c, the last commit that changed it; the flow, constraints, testbench
 and documents may change after it. From freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason.
+
+One change is taken after freeze as an ECO on the routed database: the timer
+prescaler of section 3.3, which sets the time threshold unit to 100 us. It
+adds 7 flip-flops with a synchronous reset and about 35 logic cells to the
+coalescer and no clock gate. The coalescing SRAM word and every existing
+register are unchanged.
 
 The floorplan frozen with it has the outline below, as the floorplan stage
 of run R12 made it (build/flow/2_floorplan.json and the placed DEF).

@@ -18,14 +18,10 @@ if {[llength $unmatched]} {
 }
 
 # ---- Unconstrained endpoints ------------------------------------------------
-# Shift mode holds the clock gates open by case analysis, which OpenSTA
-# reads as a stopped clock, so endpoints are counted in functional mode only.
-if {$mode eq "func"} {
-    sta::with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
-    if {[regexp {There are (\d+) unconstrained endpoints} $setup_report -> count]} {
-        lappend failures "$mode: $count unconstrained endpoints"
-        puts [join [lrange [split $setup_report \n] 0 20] \n]
-    }
+sta::with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
+if {[regexp {There are (\d+) unconstrained endpoints} $setup_report -> count]} {
+    lappend failures "$mode: $count unconstrained endpoints"
+    puts [join [lrange [split $setup_report \n] 0 20] \n]
 }
 
 if {$mode eq "func"} {

@@ -24,6 +24,16 @@ PACKET_BEATS = {SQ_TAIL: 1, CQ_HEAD: 1, CREATE: 3, DELETE: 1, COALESCING: 1, ASS
 # SCT 3h, SC 70h (host pathing error)
 STATUS_TERMINATED = 0x370
 
+# Timers advance in one walker round of every 83, a unit of 84,992 cycles
+# (100 us at 850 MHz less 0.01%). The pipeline, the MSI-X scan and the port
+# register add 9 cycles to both ends of a timer's window, and 7 to 11 cycles
+# to an interrupt that falls due at its completion.
+ROUND_CYCLES = 4 * QUEUES
+TIMER_ROUNDS = 83
+TIMER_UNIT = TIMER_ROUNDS * ROUND_CYCLES
+WINDOW_OFFSET = 9
+DUE_WINDOW = (7, 11)
+
 VECTOR_SQ_BASE = 0x0000_0001_0000_0000
 VECTOR_CQ_BASE = 0x0000_0002_0000_0000
 
@@ -208,6 +218,7 @@ class Engine:
         self.contexts = {}
         self.msi_pending = set()
         self.last_msi = QUEUES - 1
+        self.prescaler = 0
 
     # ------------------------------------------------------------------------
     # Decoder
@@ -460,16 +471,32 @@ class Engine:
             if ie:
                 self.msi_pending.add(queue)
 
+    def walker_round(self):
+        """One walker round of 1,024 cycles. Timers advance in one round of 83."""
+        if self.prescaler == 0:
+            for queue in range(QUEUES):
+                self.walker(queue)
+        self.prescaler = (self.prescaler + 1) % TIMER_ROUNDS
+
     def walker(self, queue):
-        """One walker visit (every 1,024 cycles per queue)."""
+        """One timer visit of a queue, once every 84,992 cycles."""
         coal = self.coalescing[queue]
         if coal.count == 0:
             return
-        coal.timer += 1
+        coal.timer = (coal.timer + 1) & 0xFF
         if coal.time_threshold and coal.timer >= coal.time_threshold:
             coal.count = coal.timer = 0
             if coal.ie_last:
                 self.msi_pending.add(queue)
+
+    @staticmethod
+    def interrupt_window(time_threshold):
+        """Earliest and latest cycle of the msi_valid rise after the hwr_
+        transfer of the completion that starts the timer, with no other traffic."""
+        if time_threshold == 0:
+            return DUE_WINDOW
+        return ((time_threshold - 1) * TIMER_UNIT + WINDOW_OFFSET,
+                time_threshold * TIMER_UNIT + WINDOW_OFFSET)
 
     def msi(self):
         """Next MSI-X vector in round-robin order, or None."""

@@ -112,6 +112,28 @@ module nqe_coalescer (
    end
 
    // ==========================================================================
+   // Timer prescaler
+   // ==========================================================================
+
+   // Timers advance in one walker round of every 83, a unit of 84,992 cycles
+   // (100 us at 850 MHz less 0.01%). The prescaler steps in the cycle that
+   // computes the visit of queue 255, which keeps one value for every visit
+   // of a round.
+   localparam logic [6:0] TIMER_ROUNDS = 7'd83;
+
+   logic [6:0] prescaler;
+   logic       timer_round;
+
+   assign timer_round = prescaler == '0;
+
+   always_ff @(posedge clk) begin
+      if (rst)
+         prescaler <= '0;
+      else if (phase == 2'd2 && walk_queue == 8'd0)
+         prescaler <= prescaler == TIMER_ROUNDS - 7'd1 ? '0 : prescaler + 7'd1;
+   end
+
+   // ==========================================================================
    // Read-modify-write pipeline
    // ==========================================================================
 
@@ -219,7 +241,7 @@ module nqe_coalescer (
                word_next[31:16] = '0;
          end
          default: begin
-            write              = count != '0;
+            write              = count != '0 && timer_round;
             due                = write && time_threshold != '0 && timer_plus >= time_threshold;
             raise              = due && ie_last[calc_queue];
             if (write)

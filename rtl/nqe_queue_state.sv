@@ -85,9 +85,13 @@ module nqe_queue_state (
    wire engine_turn = read_slot && !qs_first && !qs_busy;
    wire qs_turn     = read_slot && !qs_busy && (qs_first || (!slot_req_valid && !head_req_valid && !fetch_req_valid));
 
-   wire take_slot   = engine_turn && slot_req_valid;
-   wire take_head   = engine_turn && !slot_req_valid && head_req_valid;
-   wire take_fetch  = engine_turn && !slot_req_valid && !head_req_valid && fetch_req_valid;
+   // A head advance goes first, so that a retired tag moves the SQ head
+   // within a few start slots even while the completion writer has a slot
+   // request at every slot, and the completions posted after it carry the
+   // new head. Head advances come at most one per retired tag.
+   wire take_head   = engine_turn && head_req_valid;
+   wire take_slot   = engine_turn && !head_req_valid && slot_req_valid;
+   wire take_fetch  = engine_turn && !head_req_valid && !slot_req_valid && fetch_req_valid;
    wire take_qs     = qs_turn && qs_op_valid && qs_op_kind != KIND_DELETE;
    wire take_delete = qs_turn && qs_op_valid && qs_op_kind == KIND_DELETE;
    wire take        = take_slot || take_head || take_fetch || take_qs;
@@ -97,9 +101,9 @@ module nqe_queue_state (
    // deletes transfer when they are taken.
    logic qs_done;
 
-   assign slot_req_ready  = engine_turn;
-   assign head_req_ready  = engine_turn && !slot_req_valid;
-   assign fetch_req_ready = engine_turn && !slot_req_valid && !head_req_valid;
+   assign head_req_ready  = engine_turn;
+   assign slot_req_ready  = engine_turn && !head_req_valid;
+   assign fetch_req_ready = engine_turn && !head_req_valid && !slot_req_valid;
    assign qs_op_ready     = qs_done || (qs_turn && qs_op_kind != KIND_CREATE);
 
    always_ff @(posedge clk) begin
@@ -122,10 +126,10 @@ module nqe_queue_state (
    always_comb begin
       if (qs_first)
          take_queue = qs_op_queue;
-      else if (slot_req_valid)
-         take_queue = slot_req_queue;
       else if (head_req_valid)
          take_queue = head_req_queue;
+      else if (slot_req_valid)
+         take_queue = slot_req_queue;
       else if (fetch_req_valid)
          take_queue = fetch_req_queue;
       else

@@ -39,11 +39,6 @@ step model_tests python3 -m pytest -q tests/test_nqe_ref.py
 # ---- Function: bench, coverage and mutants -----------------------------------
 step function signoff_step --only lock,design,bench,coverage,mutants --out "$OUT/function"
 
-# ---- Coalescing-time ECO: its patched copy's model tests and bench -----------
-step eco_model_tests make --no-print-directory eco-model-tests
-step eco_bench make --no-print-directory eco-bench
-step eco_copy_bad make --no-print-directory test-eco-copy
-
 # ---- Flow through global placement, with its checks --------------------------
 step place make --no-print-directory ci-place
 

@@ -156,13 +156,18 @@ sources.VSS = [
     ["M9", 338.960, 133.780],
 ]
 
-# ---- Release 1.4 ------------------------------------------------------------
+# ---- Area and power ---------------------------------------------------------
 
-# Power at TT on the workload activity no higher than release 1.3's
-# (76.836 mW, run R28).
+# Routed cell area at most 14,000 um2, and power at TT on the workload
+# activity no higher than that of release 1.3's block with the coalescing
+# ECO (77.033 mW, run R28), whose function this block holds.
+[[goal]]
+figure = "cell_area_um2"
+max    = 14000
+
 [[goal]]
 figure = "power_mw"
-max    = 76.84
+max    = 77.03
 
 [[allow]]
 what   = "constant_output"

@@ -1,7 +1,7 @@
 # Valladolid-NQE sign-off limits for the coalescing-time ECO, from the specification (the same limits as the block)
 kind = "block"
 kit = "asap7"
-cells = 96000                        # ceiling: twice the planned 48,000 standard cells
+cells = 48000                        # the planned standard cells; sign-off allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3                      # static drop on each rail

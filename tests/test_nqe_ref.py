@@ -269,6 +269,88 @@ def test_time_threshold_uses_last_ie():
     assert engine.msi() == 7
 
 
+def test_timer_unit():
+    assert ref.TIMER_UNIT == 84_992
+    assert abs(ref.TIMER_UNIT - 85_000) / 85_000 < 0.001
+
+
+def test_time_threshold_window():
+    window = ref.Engine.interrupt_window
+    assert window(0) == (7, 11)
+    assert window(1) == (9, 85_001)
+    assert window(2) == (85_001, 169_993)
+    assert window(255) == (21_587_977, 21_672_969)
+
+
+def test_timer_advances_once_in_83_rounds():
+    engine = ref.Engine()
+    engine.packet(ref.coalescing_packet(7, 9, 1))
+    engine.posted(7, 1)
+    engine.walker_round()
+    assert engine.msi() == 7
+
+    engine.posted(7, 1)
+    for _ in range(ref.TIMER_ROUNDS - 1):
+        engine.walker_round()
+    assert engine.msi() is None and engine.coalescing[7].timer == 0
+    engine.walker_round()
+    assert engine.msi() == 7
+
+
+def test_settings_keep_running_timer():
+    engine = ref.Engine()
+    engine.packet(ref.coalescing_packet(7, 9, 3))
+    engine.posted(7, 1)
+    engine.walker(7)
+    engine.packet(ref.coalescing_packet(7, 9, 1))
+    assert (engine.coalescing[7].count, engine.coalescing[7].timer) == (1, 1)
+    engine.walker(7)
+    assert engine.msi() == 7
+
+    # Threshold 0 leaves counted completions to the next one
+    engine.packet(ref.coalescing_packet(7, 9, 2))
+    engine.posted(7, 1)
+    engine.packet(ref.coalescing_packet(7, 9, 0))
+    for _ in range(3):
+        engine.walker(7)
+    assert engine.msi() is None
+    engine.posted(7, 1)
+    assert engine.msi() == 7 and engine.coalescing[7].count == 0
+
+
+def test_timer_across_delete_and_create():
+    engine = ref.Engine()
+    setup(engine, 4)
+    engine.packet(ref.coalescing_packet(4, 9, 1))
+    (command,) = submit(engine, 4, [make_entry(0x02, 1, 0)])
+    complete(engine, command)
+    engine.packet(ref.delete_packet(4))
+    engine.walker(4)
+    assert engine.msi() == 4
+
+    # A create clears the running timer
+    setup(engine, 4)
+    engine.packet(ref.coalescing_packet(4, 9, 1))
+    (command,) = submit(engine, 4, [make_entry(0x02, 2, 0)])
+    complete(engine, command)
+    engine.packet(ref.delete_packet(4))
+    setup(engine, 4)
+    engine.walker(4)
+    assert engine.msi() is None
+
+
+def test_reset_clears_timers():
+    engine = ref.Engine()
+    engine.packet(ref.coalescing_packet(7, 9, 2))
+    engine.posted(7, 1)
+    engine.walker_round()
+    engine.reset()
+    assert engine.prescaler == 0
+    for _ in range(2 * ref.TIMER_ROUNDS):
+        engine.walker_round()
+    assert engine.msi() is None
+
+
 # ============================================================================
 # Vector file
 # ============================================================================
