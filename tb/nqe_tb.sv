@@ -476,15 +476,14 @@ module nqe_tb;
          return $sformatf("%0d exchanges unanswered", u_fc.open_count);
       if (u_host.pending_reads() != 0)
          return $sformatf("%0d host reads unanswered", u_host.pending_reads());
-      if (u_score.uncovered_vector() >= 0)
-         return $sformatf("vector %0d has completions written after its last MSI-X",
-                          u_score.uncovered_vector());
       return "";
    endfunction
 
-   task automatic drain(int limit);
+   // With interrupts low the drain does not wait for the requests of running timers
+   task automatic drain(int limit, logic interrupts = 1'b1);
       longint deadline;
       string  why;
+      int     vector;
       fc_hold      = 1'b0;
       fc_pause     = 1'b0;
       fc_terminate = 1'b0;
@@ -493,13 +492,53 @@ module nqe_tb;
          stalled[active[i]] = 1'b0;
       deadline = cycle + limit;
       forever begin
-         why = not_drained();
-         if (why == "")
+         why    = not_drained();
+         vector = why == "" && interrupts ? u_score.uncovered_vector() : -1;
+         if (why == "" && vector < 0)
             break;
+
+         // Only requests are left. A running timer moves the deadline past its
+         // latest window, and the full check waits for the vector's request.
+         if (vector >= 0) begin
+            why = $sformatf("vector %0d has completions written after its last MSI-X", vector);
+            if (u_score.timer_deadline() + limit > deadline)
+               deadline = u_score.timer_deadline() + limit;
+            while (u_score.uncovered(vector) && cycle <= deadline)
+               tick(1);
+         end
+         else begin
+            tick(1);
+         end
          if (cycle > deadline)
             fail($sformatf("not drained after %0d cycles: %s", limit, why));
-         tick(1);
       end
+   endtask
+
+   task automatic wait_until(longint when);
+      while (cycle < when)
+         tick(1);
+   endtask
+
+   task automatic complete_one(int q, output longint written);
+      ring(q, 1);
+      wait_posted(q, rung[q], 3000);
+      written = u_score.last_write[q];
+   endtask
+
+   task automatic wait_msi(int v, longint after, longint limit, string what);
+      longint deadline = cycle + limit;
+      while (u_score.last_msi[v] <= after) begin
+         tick(1);
+         check_by(deadline, $sformatf("%s: no MSI-X for vector %0d", what, v));
+      end
+   endtask
+
+   task automatic check_window(string what, int units, longint delay);
+      $display("%s: time threshold %0d, MSI-X %0d cycles after the host write (window %0d to %0d)",
+               what, units, delay, window_earliest(units), window_latest(units));
+      if (delay < window_earliest(units) || delay > window_latest(units))
+         fail($sformatf("%s: MSI-X %0d cycles after the host write at time threshold %0d, outside %0d to %0d",
+                        what, delay, units, window_earliest(units), window_latest(units)));
    endtask
 
    task automatic start_reset(int low_cycles);
@@ -600,11 +639,18 @@ module nqe_tb;
    // Watchdog
    // ==========================================================================
 
+   // The ports may stay quiet while a timer runs, up to its latest window,
+   // and while a run watches for a request that must not come.
+   localparam longint QUIET_CYCLES = 30000;
+
+   longint watch_until = 0;
+
    always @(posedge clk) begin
       if (cycle > run_limit)
          fail($sformatf("watchdog: run longer than %0d cycles", run_limit));
-      if (u_score.armed && cycle - u_score.last_transfer > 30000)
-         fail("watchdog: no transfer on any port for 30000 cycles");
+      if (u_score.armed && cycle - u_score.last_transfer > QUIET_CYCLES
+          && cycle - watch_until > QUIET_CYCLES && cycle - u_score.timer_deadline() > QUIET_CYCLES)
+         fail($sformatf("watchdog: no transfer on any port for %0d cycles", QUIET_CYCLES));
    end
 
    // ==========================================================================
@@ -742,6 +788,12 @@ module nqe_tb;
       end
    endtask
 
+   localparam int STALE = 20;
+
+   function automatic logic mid_flight();
+      return u_score.fresh_next > 300 && u_host.pending_reads() >= 8 && u_fc.open_count >= 16;
+   endfunction
+
    task automatic run_reset();
       longint deadline;
 
@@ -758,14 +810,29 @@ module nqe_tb;
       ftx_stall_pct   = 10;
       setup_assoc(4);
       mixed_queues(1, 8, 32, 32, 200);
+      open_queue(STALE, 8, 8, 1'b0, 1'b1, 0);
+      send_coalesce(STALE, 255, 1);
       traffic = 1'b1;
 
       // Mid-traffic, with exchanges 0 and 1 left open for the stale answers
       deadline = cycle + 20000;
-      while (!(u_score.fresh_next > 300 && u_host.pending_reads() >= 8 && u_fc.open_count >= 16)) begin
+      while (!mid_flight()) begin
          tick(1);
          check_by(deadline, "reset: traffic never reached mid-flight");
       end
+
+      // One completion of STALE just ahead of the reset, so its timer runs
+      // across it. The coalescer has taken the completion once an interrupt
+      // due at it would have risen.
+      ring(STALE, 1);
+      deadline = cycle + 5000;
+      while (!(posted(STALE) == 1 && mid_flight())) begin
+         tick(1);
+         check_by(deadline, $sformatf("reset: queue %0d not completed in mid-flight", STALE));
+      end
+      wait_until(u_score.last_write[STALE] + DUE_LATEST);
+      if (u_score.last_msi[STALE] > u_score.last_write[STALE])
+         fail($sformatf("reset: the timer of queue %0d fell due before the reset", STALE));
       reset_in_traffic(12, 1'b1);
 
       mixed_queues(1, 8, 32, 32, 120);
@@ -774,15 +841,26 @@ module nqe_tb;
                u_score.stale_answers, u_score.stale_beats);
       if (u_score.stale_answers < 2 || u_score.stale_beats == 0)
          fail("reset: no answer or read data crossed the reset");
+
+      // A timer kept across the reset would raise its request within a unit
+      // and a walker round of the reset
+      watch_until = u_score.reset_high + ROUND_CYCLES + window_latest(1);
+      wait_until(watch_until);
+      if (u_score.msi_count[STALE] != 0)
+         fail($sformatf("reset: MSI-X for vector %0d from a completion counted before the reset", STALE));
    endtask
 
    // ---- delete --------------------------------------------------------------
 
    localparam int VICTIM = 3;
+   localparam int LATE   = 20;
+   localparam int GONE   = 21;
 
    task automatic run_delete();
       longint deadline;
+      longint written;
       int     old_inst;
+      int     late_inst;
       int     q;
 
       read_min        = 200;
@@ -901,6 +979,54 @@ module nqe_tb;
          fail("delete: all eight completions staged behind hwr_ready at the delete were written");
       if (u_score.inst_posted[old_inst] == 0)
          fail("delete: victim queue never completed a command before its delete");
+
+      // Timers across a delete. LATE's request must still come, and the create
+      // of GONE right behind its delete must remove GONE's, which its new time
+      // threshold would otherwise raise. The pair is tried again if the timer
+      // round fell before the deletes had ended.
+      msi_stall_pct = 0;
+      for (int attempt = 0; ; attempt++) begin
+         open_queue(LATE, 8, 8, 1'b0, 1'b1, 0);
+         if (!served[GONE])
+            open_queue(GONE, 8, 8, 1'b0, 1'b1, 1);
+         send_coalesce(LATE, 255, 1);
+         send_coalesce(GONE, 255, 1);
+         ring(LATE, 1);
+         ring(GONE, 1);
+         wait_posted(LATE, rung[LATE], 3000);
+         wait_posted(GONE, rung[GONE], 3000);
+         written   = u_score.last_write[LATE];
+         late_inst = inst_of(LATE);
+         close_queue(LATE);
+         close_queue(GONE);
+         open_queue(GONE, 8, 8, 1'b0, 1'b1, 1);
+         send_coalesce(GONE, 255, 1);
+         deadline = cycle + 5000;
+         while (u_score.queue_inst[GONE] != inst_of(GONE)) begin
+            tick(1);
+            check_by(deadline, $sformatf("delete: create of queue %0d behind its delete never taken", GONE));
+         end
+
+         wait_msi(LATE, written, window_latest(1) + 100, "delete: timer running across the delete");
+         if (u_score.last_msi[LATE] > u_score.inst_settings_at[inst_of(GONE)] + 2 * ROUND_CYCLES)
+            break;
+         if (attempt > 0)
+            fail("delete: the timer round fell inside the deletes twice");
+         $display("delete: the timer round fell inside the deletes, trying again");
+      end
+      check_window("delete", 1, u_score.last_msi[LATE] - written);
+      $display("delete: MSI-X for vector %0d %0d cycles after its delete ended", LATE,
+               u_score.last_msi[LATE] - u_score.inst_closed_at[late_inst]);
+      if (u_score.last_msi[LATE] > u_score.inst_closed_at[late_inst] + window_latest(1))
+         fail($sformatf("delete: MSI-X for vector %0d more than %0d cycles after its delete ended",
+                        LATE, window_latest(1)));
+
+      wait_until(u_score.last_msi[LATE] + ROUND_CYCLES);
+      if (u_score.last_msi[GONE] > u_score.inst_settings_at[inst_of(GONE)])
+         fail($sformatf("delete: MSI-X for vector %0d from a timer that its create removed", GONE));
+      send_coalesce(GONE, 0, 0);
+      complete_one(GONE, written);
+      drain(10000);
    endtask
 
    // ---- refetch -------------------------------------------------------------
@@ -1294,30 +1420,72 @@ module nqe_tb;
    localparam int EACH    = 3;
    localparam int SILENT  = 4;
    localparam int BOTH    = 5;
+   localparam int LOWERED = 6;
+   localparam int REACHED = 7;
+   localparam int PASSED  = 8;
+   localparam int STOPPED = 9;
 
    task automatic run_coalesce();
-      longint deadline;
+      int     changed [4] = '{LOWERED, REACHED, PASSED, STOPPED};
+      longint started [4];
       longint written;
-      longint delay;
+      longint round;
+      longint rise;
 
-      hwr_stall_pct = 40;
-      msi_stall_pct = 30;
-      answer_min    = 20;
-      answer_max    = 200;
+      // Three timer units of waiting
+      run_limit  = 3 * TIMER_UNIT + 20000;
+      answer_min = 20;
+      answer_max = 200;
       setup_assoc(2);
       open_queue(COUNTED, 32, 32, 1'b0, 1'b1, 0);
       open_queue(TIMED,   32, 32, 1'b0, 1'b1, 0);
       open_queue(EACH,    32, 32, 1'b0, 1'b1, 1);
       open_queue(SILENT,  32, 32, 1'b0, 1'b0, 1);
       open_queue(BOTH,    32, 32, 1'b0, 1'b1, 0);
+      open_queue(LOWERED, 32, 32, 1'b0, 1'b1, 1);
+      open_queue(REACHED, 32, 32, 1'b0, 1'b1, 1);
+      open_queue(PASSED,  32, 32, 1'b0, 1'b1, 1);
+      open_queue(STOPPED, 32, 32, 1'b0, 1'b1, 1);
       send_coalesce(COUNTED, 3, 255);
-      send_coalesce(TIMED, 255, 2);
+      send_coalesce(TIMED, 255, 1);
       send_coalesce(BOTH, 1, 1);
+      send_coalesce(LOWERED, 255, 3);
+      send_coalesce(REACHED, 255, 3);
+      send_coalesce(PASSED, 255, 4);
+      send_coalesce(STOPPED, 255, 2);
       traffic = 1'b1;
       tick(40);
 
-      // Back-to-back completions to one queue with a count threshold
-      fc_hold = 1'b1;
+      // PASSED's timer starts ahead of the first timer round
+      complete_one(PASSED, started[2]);
+
+      // Window at time threshold 1. Its request also marks a timer round, and
+      // every queue's timer advances within one walker round of it, one unit apart.
+      complete_one(TIMED, written);
+      wait_msi(TIMED, written, window_latest(1) + 100, "coalesce: time threshold 1");
+      check_window("coalesce", 1, u_score.last_msi[TIMED] - written);
+      round = u_score.last_msi[TIMED];
+      if (started[2] + ROUND_CYCLES + WINDOW_OFFSET < round)
+         $display("coalesce: vector %0d timer past its new threshold at its settings packet", PASSED);
+      else
+         $display("coalesce: vector %0d timer at or past its new threshold at its settings packet", PASSED);
+
+      // Window at time threshold 2, started just after the timer visit
+      send_coalesce(TIMED, 255, 2);
+      complete_one(TIMED, written);
+
+      // Timers of the other settings cases, started once the round is over
+      wait_until(round + ROUND_CYCLES);
+      foreach (changed[i])
+         if (changed[i] != PASSED)
+            complete_one(changed[i], started[i]);
+
+      // Back-to-back completions to one queue with a count threshold, and
+      // counted traffic with back-pressure across the next timer round
+      wait_until(round + TIMER_UNIT - 500);
+      hwr_stall_pct = 40;
+      msi_stall_pct = 30;
+      fc_hold       = 1'b1;
       ring(COUNTED, 12);
       wait_issued(COUNTED, 12, 3000);
       answer_gap = 0;
@@ -1329,28 +1497,53 @@ module nqe_tb;
       budget[SILENT] = 30;
       budget[BOTH]   = 45;
       wait_posted(COUNTED, 20, 5000);
-      drain(20000);
+      drain(20000, 1'b0);
+      $display("coalesce: counted traffic until %0d cycles after the timer round", cycle - round - TIMER_UNIT);
       if (u_score.msi_count[COUNTED] < 1)
          fail("coalesce: no MSI-X for the count threshold queue");
-
-      // Time threshold of 2 on single completions, without back-pressure
       hwr_stall_pct = 0;
       msi_stall_pct = 0;
+
+      // Settings packets halfway between timer rounds, after one visit
+      wait_until(round + TIMER_UNIT + TIMER_UNIT / 2);
+      foreach (changed[i])
+         if (u_score.msi_count[changed[i]] != 0)
+            fail($sformatf("coalesce: MSI-X for vector %0d before its settings packet", changed[i]));
+      send_coalesce(LOWERED, 255, 2);
+      send_coalesce(REACHED, 255, 1);
+      send_coalesce(PASSED, 255, 1);
+      send_coalesce(STOPPED, 255, 0);
+
+      wait_msi(TIMED, written, window_latest(2) + 100, "coalesce: time threshold 2");
+      check_window("coalesce", 2, u_score.last_msi[TIMED] - written);
+      // Visits of one queue are a unit apart, and the MSI-X scan adds the
+      // spread of the due window
+      rise = u_score.last_msi[TIMED] - round - 2 * TIMER_UNIT;
+      $display("coalesce: timer request of vector %0d %0d cycles from two units after the first", TIMED, rise);
+      if (rise < -(DUE_LATEST - DUE_EARLIEST) || rise > DUE_LATEST - DUE_EARLIEST)
+         fail($sformatf("coalesce: timer requests of vector %0d %0d cycles off two units of %0d apart",
+                        TIMED, rise, TIMER_UNIT));
+
+      // The timer kept by the packet reaches the new threshold at the next
+      // visit, or has already reached or passed it
       for (int i = 0; i < 3; i++) begin
-         ring(TIMED, 1);
-         wait_posted(TIMED, rung[TIMED], 2000);
-         written  = u_score.last_write[TIMED];
-         deadline = cycle + 4000;
-         while (u_score.last_msi[TIMED] <= written) begin
-            tick(1);
-            check_by(deadline, "coalesce: no MSI-X from the time threshold");
-         end
-         delay = u_score.last_msi[TIMED] - written;
-         $display("coalesce: time threshold 2 interrupt %0d cycles after the write", delay);
-         if (delay < 1024 - 64 || delay > 2048 + 64)
-            fail($sformatf("coalesce: time threshold 2 gave its MSI-X %0d cycles after the write", delay));
-         tick(500);
+         wait_msi(changed[i], started[i], round + 2 * TIMER_UNIT + ROUND_CYCLES + 100 - cycle,
+                  "coalesce: settings packet while the timer runs");
+         rise = u_score.last_msi[changed[i]] - round - 2 * TIMER_UNIT;
+         $display("coalesce: vector %0d due %0d cycles from the timer round after its settings packet",
+                  changed[i], rise);
+         if (rise < -ROUND_CYCLES)
+            fail($sformatf("coalesce: vector %0d due %0d cycles before the first timer round after its settings packet",
+                           changed[i], -rise));
       end
+
+      // Time threshold 0 stops the timer, and the next completion is due
+      wait_until(round + 2 * TIMER_UNIT + 2 * ROUND_CYCLES);
+      if (u_score.msi_count[STOPPED] != 0)
+         fail($sformatf("coalesce: MSI-X for vector %0d from its timer after time threshold 0", STOPPED));
+      complete_one(STOPPED, written);
+      wait_msi(STOPPED, written, 1000, "coalesce: completion after time threshold 0");
+      check_window("coalesce", 0, u_score.last_msi[STOPPED] - written);
       drain(10000);
    endtask
 
@@ -1757,6 +1950,82 @@ module nqe_tb;
       drain(10000);
    endtask
 
+   // ---- sqhead --------------------------------------------------------------
+
+   localparam int LONE        = 5;
+   localparam int BUSY_FIRST  = 100;
+   localparam int BUSY_COUNT  = 8;
+   localparam int BUSY_ROUND  = 60;
+   localparam int ROUNDS      = 12;
+
+   task automatic run_sqhead();
+      int           hold;
+      int           release_after;
+      int           room;
+      int           slot;
+      int           waiting;
+      longint       released;
+      logic [127:0] entry;
+
+      read_min      = 1;
+      read_max      = 20;
+      read_in_order = 1'b0;
+      answer_min    = 1;
+      answer_max    = 10;
+      zero_pct      = 45;
+      term_pct      = 10;
+
+      // The host rings a CQ head doorbell after every completion. Its decoder
+      // operations then take the start slots that the completion writer
+      // leaves free during a drain, and only the order of the engine
+      // requests decides whether head advances get any.
+      free_every = 1;
+
+      // Association entry 0 is left at zero
+      wait_until(u_score.reset_high + 1027);
+      for (int q = BUSY_FIRST; q < BUSY_FIRST + BUSY_COUNT; q++)
+         open_queue(q, 1024, 4096, 1'b0, 1'b1, 0);
+      open_queue(LONE, 2, 16, 1'b0, 1'b1, 0);
+      traffic = 1'b1;
+      tick(50);
+
+      for (int round = 0; round < ROUNDS; round++) begin
+         for (int q = BUSY_FIRST; q < BUSY_FIRST + BUSY_COUNT; q++)
+            ring(q, BUSY_ROUND);
+         tick(50 + roll(251));
+
+         // Completions pile up in staging behind hwr_ready
+         hold          = 200 + roll(1301);
+         release_after = 20 + roll((hold < 300 ? hold : 300) - 19);
+         hwr_hold      = 1'b1;
+         tick(hold - release_after);
+
+         // Room only from the SQ head of the latest completion
+         room = sq_size[LONE] - 1 - int'(rung[LONE] - sq_head[LONE]);
+         if (room < 1)
+            fail($sformatf("sqhead: round %0d: queue %0d SQ full by its reported head %0d, no entry can be written",
+                           round, LONE, sq_head[LONE] % sq_size[LONE]));
+         ring(LONE, 1);
+         tick(release_after);
+         waiting  = u_score.expected.size();
+         released = u_score.cycle;
+         hwr_hold = 1'b0;
+         drain(20000);
+
+         slot  = int'((rung[LONE] - 1) % sq_size[LONE]);
+         entry = u_host.cq_read(cq_base(inst_of(LONE)) + 64'(16 * ((consumed[LONE] - 1) % cq_size[LONE])));
+         $display("sqhead: round %0d: hwr_ready low %0d cycles, %0d completions waiting at its rise, queue %0d entry in SQ slot %0d issued %0d and written %0d cycles after it, completion SQ head %0d",
+                  round, hold, waiting, LONE, slot,
+                  u_score.entry_issued[entry_key(inst_of(LONE), rung[LONE] - 1)] - released,
+                  u_score.last_write[LONE] - released, entry[79:64]);
+         if (sq_head[LONE] != rung[LONE])
+            fail($sformatf("sqhead: round %0d: queue %0d completion carries SQ head %0d, the slot of its own entry",
+                           round, LONE, entry[79:64]));
+      end
+
+      $display("FIGURE sqhead_lag_max %0d", u_score.sqhead_lag_max);
+   endtask
+
    // ==========================================================================
    // Run
    // ==========================================================================
@@ -1790,12 +2059,15 @@ module nqe_tb;
          "vectors":   run_vectors();
          "stress":    run_stress();
          "models":    run_models();
+         "sqhead":    run_sqhead();
          default:     fail($sformatf("unknown test %s", test));
       endcase
 
 
       $display("%s: %0d commands issued, %0d completions written in %0d cycles",
                test, u_score.issued_total, u_score.posted_total, cycle);
+      $display("%s: SQ head lag up to %0d cycles, bound %0d",
+               test, u_score.sqhead_lag_max, u_score.sqhead_bound);
       $display("BENCH PASS");
       $finish;
    end

@@ -37,6 +37,26 @@ package nqe_tb_pkg;
    endfunction
 
    // ==========================================================================
+   // Interrupt windows
+   // ==========================================================================
+
+   localparam longint ROUND_CYCLES  = 1024;
+   localparam longint TIMER_UNIT    = 84992;
+   localparam longint WINDOW_OFFSET = 9;
+   localparam longint DUE_EARLIEST  = 7;
+   localparam longint DUE_LATEST    = 11;
+
+   // Cycles from the host write of the completion that starts a timer to the
+   // rise of msi_valid, or from the completion that makes the interrupt due
+   function automatic longint window_earliest(int units);
+      return units == 0 ? DUE_EARLIEST : longint'(units - 1) * TIMER_UNIT + WINDOW_OFFSET;
+   endfunction
+
+   function automatic longint window_latest(int units);
+      return units == 0 ? DUE_LATEST : longint'(units) * TIMER_UNIT + WINDOW_OFFSET;
+   endfunction
+
+   // ==========================================================================
    // Pseudo-random numbers
    // ==========================================================================
 

@@ -4,6 +4,9 @@
 
 module nqe_tb_score
    import nqe_tb_pkg::*;
+#(
+   parameter int SQHEAD_BOUND = 200
+)
 (
    input  logic         clk,
    input  logic [63:0]  seed,
@@ -88,8 +91,10 @@ module nqe_tb_score
    int     inst_beats_after     [INSTANCES];
    longint inst_closed_at       [INSTANCES];
    longint inst_rung_at         [INSTANCES];
-   longint inst_created_at      [INSTANCES];
+   longint inst_settings_at     [INSTANCES];
    int     inst_time_threshold  [INSTANCES];
+   longint inst_done_to         [INSTANCES];
+   longint inst_done_at         [INSTANCES];
 
    int     queue_inst            [QUEUES];
    int     queue_last_writer     [QUEUES];
@@ -101,6 +106,8 @@ module nqe_tb_score
    longint strict_writes         [QUEUES];
    longint strict_msis           [QUEUES];
    int     last_msi_number       [QUEUES];
+   longint uncovered_from        [QUEUES];
+   longint cover_by              [QUEUES];
 
    logic [47:0] assoc_id   [ASSOCS];
    logic [1:0]  assoc_port [ASSOCS];
@@ -113,6 +120,11 @@ module nqe_tb_score
    logic [511:0] table_entry [longint];
    longint       table_abs   [longint];
    int           table_inst  = -1;
+
+   // Ends of the requests issued in full together with every older request
+   // of their queue, and the cycle of the last IU among them
+   longint done_end [INSTANCES][$];
+   longint done_at  [INSTANCES][$];
 
    logic   tag_busy  [TAGS];
    int     tag_inst  [TAGS];
@@ -151,6 +163,8 @@ module nqe_tb_score
    longint command_latency_max    = 0;
    longint completion_latency_max = 0;
    longint last_transfer          = 0;
+   longint sqhead_lag_max         = 0;
+   int     sqhead_bound           = SQHEAD_BOUND;
 
    // Reset window
    longint reset_low  = -100;
@@ -183,7 +197,10 @@ module nqe_tb_score
    logic         msi_waiting = 1'b0;
    logic [7:0]   msi_held;
 
-   initial clear_all();
+   initial begin
+      void'($value$plusargs("sqhead_bound=%d", sqhead_bound));
+      clear_all();
+   end
 
    // ==========================================================================
    // Helpers
@@ -209,6 +226,8 @@ module nqe_tb_score
          last_msi[q]              = 0;
          strict_writes[q]         = 0;
          strict_msis[q]           = 0;
+         uncovered_from[q]        = 0;
+         cover_by[q]              = 0;
       end
       for (int a = 0; a < ASSOCS; a++) begin
          assoc_id[a]   = '0;
@@ -317,9 +336,14 @@ module nqe_tb_score
             inst_head_floor[n]      = 0;
             inst_closed_at[n]       = NEVER;
             inst_rung_at[n]         = cycle;
-            inst_created_at[n]      = cycle;
+            inst_settings_at[n]     = cycle;
             inst_time_threshold[n]  = 0;
+            inst_done_to[n]         = 0;
+            inst_done_at[n]         = 0;
             queue_inst[q]           = n;
+            done_end[n].delete();
+            done_at[n].delete();
+            cover_by[q]             = 0;
             if (b0[25])
                queue_interrupts_seen[q] = 1'b1;
          end
@@ -336,9 +360,12 @@ module nqe_tb_score
          4'd4: if (n >= 0) begin
             inst_count_threshold[n] = int'(b0[7:0]);
             inst_time_threshold[n]  = int'(b0[15:8]);
+            inst_settings_at[n]     = cycle;
             inst_strict[n]          = (b0[15:8] >= 8'd128) && inst_posted[n] == 0;
             strict_writes[q]        = write_count[q];
             strict_msis[q]          = msi_count[q];
+            if (uncovered(q))
+               cover_by[q] = b0[15:8] == 8'd0 ? 0 : cycle + window_latest(int'(b0[15:8]));
          end
 
          4'd5: begin
@@ -563,6 +590,7 @@ module nqe_tb_score
       int           slot;
       int           head;
       longint       head_abs;
+      longint       bound;
       logic         phase;
       expect_t      e;
 
@@ -634,7 +662,25 @@ module nqe_tb_score
             fail($sformatf("queue %0d SQ head %0d, entries up to slot %0d were issued %0d cycles ago",
                            q, head, inst_head_floor[n] % inst_sq_size[n], head_margin));
       end
+      // A queue being deleted is left out. Its tags turn stale and
+      // retire without a head advance, so its head may stop anywhere.
+      if (inst_state[n] == LIVE)
+         check_lag(n, head_abs, e.cycle);
       inst_sq_head[n] = head_abs;
+
+      // Latest rise of the request that covers this completion
+      if (!uncovered(q)) begin
+         uncovered_from[q] = cycle;
+         cover_by[q]       = 0;
+      end
+      if (inst_interrupts[n]) begin
+         if (inst_time_threshold[n] == 0)
+            bound = cycle + DUE_LATEST;
+         else
+            bound = uncovered_from[q] + window_latest(inst_time_threshold[n]);
+         if (bound > cover_by[q])
+            cover_by[q] = bound;
+      end
 
       inst_posted[n]++;
       posted_total++;
@@ -643,6 +689,50 @@ module nqe_tb_score
 
       if (hwr_start - e.cycle > completion_latency_max)
          completion_latency_max = hwr_start - e.cycle;
+   endtask
+
+   // ==========================================================================
+   // SQ head lag
+   // ==========================================================================
+
+   task automatic walk_issued(int n);
+      longint key;
+      forever begin
+         key = entry_key(n, inst_done_to[n]);
+         if (!entry_issued.exists(key))
+            break;
+         if (entry_issued[key] > inst_done_at[n])
+            inst_done_at[n] = entry_issued[key];
+         inst_done_to[n]++;
+         if (tag_end.exists(entry_key(n, inst_done_to[n]))) begin
+            done_end[n].push_back(inst_done_to[n]);
+            done_at[n].push_back(inst_done_at[n]);
+         end
+      end
+   endtask
+
+   // The lag runs from the last IU of the oldest request that the head leaves
+   // out to the response of the completion. A bound of 0 only measures it.
+   // Terminations count like any other response, and a reset needs no care
+   // because every create after it starts a new instance.
+   task automatic check_lag(int n, longint head_abs, longint answered);
+      longint lag;
+
+      walk_issued(n);
+      while (done_end[n].size() > 0 && done_end[n][0] <= head_abs) begin
+         void'(done_end[n].pop_front());
+         void'(done_at[n].pop_front());
+      end
+      if (done_end[n].size() == 0 || done_at[n][0] > answered)
+         return;
+
+      lag = answered - done_at[n][0];
+      if (lag > sqhead_lag_max)
+         sqhead_lag_max = lag;
+      if (sqhead_bound > 0 && lag >= sqhead_bound)
+         fail($sformatf("queue %0d SQ head %0d leaves out the request ending at slot %0d, whose IUs had all transferred %0d cycles before the response (bound %0d)",
+                        inst_queue[n], head_abs % inst_sq_size[n], done_end[n][0] % inst_sq_size[n],
+                        lag, sqhead_bound));
    endtask
 
    // ==========================================================================
@@ -671,13 +761,14 @@ module nqe_tb_score
       // Round robin. A request reaches the pin at most four requests after it
       // was chosen, so it was chosen after the transfer of the request four
       // places ahead of it. A vector due since before that transfer must be
-      // served before this vector again.
+      // served before this vector again. Only a completion written under
+      // time threshold 0 makes its vector due at once.
       if (msi_count[v] > 0 && last_msi_number[v] >= 4) begin
          chosen_after = msi_sent[last_msi_number[v] - 4];
          for (int w = 0; w < QUEUES; w++) begin
             other = queue_inst[w];
             if (w != v && other >= 0 && inst_interrupts[other] && inst_time_threshold[other] == 0
-                && last_write[w] > inst_created_at[other] && last_msi[w] < last_write[w]
+                && last_write[w] > inst_settings_at[other] && last_msi[w] < last_write[w]
                 && last_write[w] + 64 < chosen_after)
                fail($sformatf("MSI-X for vector %0d twice while vector %0d waited from cycle %0d",
                               v, w, last_write[w]));
@@ -688,12 +779,25 @@ module nqe_tb_score
       last_msi[v] = cycle;
    endtask
 
+   function automatic logic uncovered(int v);
+      return write_count[v] > 0 && last_msi[v] <= last_write[v];
+   endfunction
+
+   // Latest cycle by which a running timer must raise its request, 0 if none
+   function automatic longint timer_deadline();
+      longint latest = 0;
+      for (int v = 0; v < QUEUES; v++)
+         if (uncovered(v) && cover_by[v] > latest)
+            latest = cover_by[v];
+      return latest;
+   endfunction
+
    // Vector that still has a completion written after its last MSI-X
    function automatic int uncovered_vector();
       int n;
       for (int v = 0; v < QUEUES; v++) begin
          n = queue_inst[v];
-         if (n >= 0 && inst_interrupts[n] && write_count[v] > 0 && last_msi[v] <= last_write[v])
+         if (n >= 0 && inst_interrupts[n] && uncovered(v))
             return v;
       end
       return -1;
