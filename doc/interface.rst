@@ -298,7 +298,11 @@ These rules hold at the ports for each created queue.
   first.
 * The SQ head in a completion moves forward in ring order, a read request at a
   time, and never passes an entry whose beats have not all arrived on
-  ``hrd_``.
+  ``hrd_``. It covers every read request of the queue whose IUs, and those of
+  every older request of the queue, had all transferred on ``ftx_`` at least
+  200 cycles before the completion's response transferred on ``frx_``. The
+  bound allows for all 32 read tags retiring one at a time. It does not hold
+  for a queue whose delete has been sent.
 
 4.4 Interrupts
 --------------

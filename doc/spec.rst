@@ -171,10 +171,14 @@ next command sequence number, binds the exchange to the queue and command ID,
 and sends the command IU. The IU builder's buffer reads win over read-data
 writes, which wait in the host read data skid buffer.
 
-A tag stays live until all of its entries are issued. Tags of one queue retire
-in fetch order, and each retirement advances the queue's SQ head to the end of
-the tag, wrapped to 0 at the end of the ring. Completions report the SQ head as it stands when the completion takes
-its CQ slot.
+A tag stays live until all of its beats have arrived and all of its entries
+have been taken for issue. Tags retire one at a time, in about 4 cycles each,
+and those of one queue in fetch order. Each retirement advances the queue's SQ
+head to the end of the tag, wrapped to 0 at the end of the ring, and takes the
+next start slot of queue state ahead of completions and fetches (section 6.1).
+Completions report the SQ head as it stands when the completion takes its CQ
+slot, so the head in a completion lags the issued entries by at most the
+bound given in the interface specification, section 4.3.
 
 3.2 Completion path
 -------------------
@@ -717,22 +721,25 @@ figures.
    vectors             the reference model's IU and completion vectors
    stress              random mix with back-pressure on every output
    models              one case for each counterexample of the protocol models
+   sqhead              completions held back by hwr_ready while a 2-entry SQ issues its one
+                       command, whose completion must carry the head past its own slot
    ==================  ====================================================================
 
 14. RTL freeze
 ==============
 
-The RTL is frozen. The frozen source is the content of rtl/ at commit
-a61811c, the last commit that changed it; the flow, constraints, testbench
-and documents may change after it. From freeze on, an RTL change needs a
-reason from a report, a review or a failing test, and its commit names that
-reason.
+The RTL is frozen. From freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason. Two
+changes have been taken since, and the frozen source is the content of rtl/
+at commit 64b6b64:
 
-One change is taken after freeze as an ECO on the routed database: the timer
-prescaler of section 3.3, which sets the time threshold unit to 100 us. It
-adds 7 flip-flops with a synchronous reset and about 35 logic cells to the
-coalescer and no clock gate. The coalescing SRAM word and every existing
-register are unchanged.
+* the timer prescaler of section 3.3, which sets the time threshold unit to
+  100 us. It adds 7 flip-flops with a synchronous reset and about 35 logic
+  cells to the coalescer and no clock gate. The coalescing SRAM word and every
+  existing register are unchanged.
+* the order of queue state's start slots (section 6.1), which lets a head
+  advance go ahead of completion slot requests, so that the SQ head in a
+  completion meets the bound of the interface specification, section 4.3.
 
 The floorplan frozen with it has the outline below, as the floorplan stage
 of run R12 made it (build/flow/2_floorplan.json and the placed DEF).

@@ -2,6 +2,10 @@
 # eco.mk : patched copy of the design for the coalescing-time ECO
 # ============================================================================
 
+# The Makefile no longer includes this file: the change is in rtl/ since
+# commit 64b6b64. It runs at commit 942f00e (release 1.3) on release 1.2's
+# final database.
+
 # The base keeps rtl/, tb/, model/, tests/ and doc/ as released, so that it
 # still rebuilds and agrees with its own documents. The ECO's change is one
 # patch, applied here to a copy under build/.

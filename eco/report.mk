@@ -1,6 +1,11 @@
 # ============================================================================
 # report.mk : before-and-after reports of the base and the ECO'd block
 # ============================================================================
+
+# The Makefile no longer includes this file: the change is in rtl/ since
+# commit 64b6b64. It runs at commit 942f00e (release 1.3) on release 1.2's
+# final database.
+
 # Reports, not checks: they read what make signoff and make eco-signoff
 # wrote and print tables. Each stops with an error on a missing figure or a
 # line that does not parse, and each has a bad case (test-eco-reports).

@@ -2,6 +2,9 @@
 # nqe_eco_coalesce.toml : sign-off of the coalescing-time ECO
 # ----------------------------------------------------------------------------
 
+# The hand-off no longer uses this configuration: the change is in rtl/ since
+# commit 64b6b64. It runs at commit 942f00e (release 1.3).
+
 include = "signoff/nqe_eco_coalesce.limits.toml"
 
 # make eco-copy applies eco/coalesce.patch to a copy of the design, bench,
