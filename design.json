@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=delete", "+test=refetch", "+test=exchanges", "+test=cqfull", "+test=terminate", "+test=coalesce", "+test=vectors", "+test=stress +seed=1", "+test=models", "+test=sqhead"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=delete", "+test=sqhead,refetch", "+test=exchanges", "+test=cqfull", "+test=terminate", "+test=coalesce", "+test=vectors", "+test=stress +seed=1", "+test=models"]
   },
   "spec": "doc/spec.rst",
   "model": "model/nqe_ref.py",

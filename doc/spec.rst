@@ -697,7 +697,8 @@ The Python reference model (model/nqe_ref.py) and two Murphi models (make
 model) are written from this specification. The self-checking testbench
 (tb/nqe_tb.sv) runs the cases below; the workload run gives the throughput
 figures and the activity for power, and the latency run gives the latency
-figures.
+figures. In every run the scoreboard holds each completion of a live queue to
+the SQ head bound of the interface specification, section 4.3.
 
 .. table:: Bench runs
 
@@ -710,7 +711,9 @@ figures.
                        no MSI-X after it from a timer running across it
    delete              delete and re-create in mid-traffic, late data and responses, the
                        MSI-X of a timer running across the delete
-   refetch             tails rung 1, 5 and 8 ahead, no entry fetched twice or missed
+   sqhead, refetch     completions held back by hwr_ready while a 2-entry SQ issues its one
+                       command, whose completion must carry the head past its own slot, then
+                       tails rung 1, 5 and 8 ahead, no entry fetched twice or missed
    exchanges           all 2,048 exchanges bound, released out of order and bound again
    cqfull              a CQ never drained, blocked high-class queues beside a low-class one,
                        a queue blocked on credit woken by its own CQ head doorbell, not a neighbour's
@@ -721,8 +724,6 @@ figures.
    vectors             the reference model's IU and completion vectors
    stress              random mix with back-pressure on every output
    models              one case for each counterexample of the protocol models
-   sqhead              completions held back by hwr_ready while a 2-entry SQ issues its one
-                       command, whose completion must carry the head past its own slot
    ==================  ====================================================================
 
 14. RTL freeze

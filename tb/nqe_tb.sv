@@ -2030,8 +2030,30 @@ module nqe_tb;
    // Run
    // ==========================================================================
 
+   task automatic run_test(string name);
+      case (name)
+         "workload":  run_workload();
+         "latency":   run_latency();
+         "reset":     run_reset();
+         "delete":    run_delete();
+         "refetch":   run_refetch();
+         "exchanges": run_exchanges();
+         "cqfull":    run_cqfull();
+         "terminate": run_terminate();
+         "coalesce":  run_coalesce();
+         "vectors":   run_vectors();
+         "stress":    run_stress();
+         "models":    run_models();
+         "sqhead":    run_sqhead();
+         default:     fail($sformatf("unknown test %s", name));
+      endcase
+   endtask
+
    initial begin
-      int seed_value;
+      int    seed_value;
+      string names [$];
+      string rest;
+      int    comma;
 
       if ($value$plusargs("test=%s", test) == 0)
          test = "workload";
@@ -2046,22 +2068,28 @@ module nqe_tb;
       start_reset(10);
       tick(8);
 
-      case (test)
-         "workload":  run_workload();
-         "latency":   run_latency();
-         "reset":     run_reset();
-         "delete":    run_delete();
-         "refetch":   run_refetch();
-         "exchanges": run_exchanges();
-         "cqfull":    run_cqfull();
-         "terminate": run_terminate();
-         "coalesce":  run_coalesce();
-         "vectors":   run_vectors();
-         "stress":    run_stress();
-         "models":    run_models();
-         "sqhead":    run_sqhead();
-         default:     fail($sformatf("unknown test %s", test));
-      endcase
+      // A run can hold several tests, separated by commas. Each later test
+      // starts from a quiet reset with the port settings back at their defaults.
+      names = {};
+      rest  = test;
+      while (rest.len() > 0) begin
+         comma = 0;
+         while (comma < rest.len() && rest[comma] != ",")
+            comma++;
+         names.push_back(rest.substr(0, comma - 1));
+         rest = comma < rest.len() ? rest.substr(comma + 1, rest.len() - 1) : "";
+      end
+
+      foreach (names[n]) begin
+         if (n > 0) begin
+            quiet_ports();
+            head_margin = 0;
+            free_every  = 4;
+            quiet_reset();
+            traffic = 1'b0;
+         end
+         run_test(names[n]);
+      end
 
 
       $display("%s: %0d commands issued, %0d completions written in %0d cycles",
