@@ -710,7 +710,8 @@ the SQ head bound of the interface specification, section 4.3.
    reset               reset alone in mid-traffic, access in the first cycle after it,
                        no MSI-X after it from a timer running across it
    delete              delete and re-create in mid-traffic, late data and responses, the
-                       MSI-X of a timer running across the delete
+                       MSI-X of a timer running across the delete, a delete while the
+                       queue's fetch waits for a read tag
    sqhead, refetch     completions held back by hwr_ready while a 2-entry SQ issues its one
                        command, whose completion must carry the head past its own slot, then
                        tails rung 1, 5 and 8 ahead, no entry fetched twice or missed

@@ -855,6 +855,112 @@ module nqe_tb;
    localparam int VICTIM = 3;
    localparam int LATE   = 20;
    localparam int GONE   = 21;
+   localparam int FILLER = 22;
+   localparam int PARKED = 23;
+
+   // A delete reaches queue state 2 to 5 cycles after its dbc_ transfer, and
+   // a read request of the queue can still rise 4 cycles after that.
+   localparam longint READ_RISE_LAST = 9;
+   localparam int     PARK_CYCLES    = 1500;
+
+   int     watch_queue = -1;
+   int     watch_inst  = -1;
+   longint watch_sent  = -1;
+   logic   hrq_open    = 1'b0;
+
+   // Reads and writes of the watched queue after its delete
+   always @(posedge clk) begin
+      if (watch_inst >= 0) begin
+         if (dbc_valid && dbc_ready && dbc_data[63:60] == 4'd3 && int'(dbc_data[59:52]) == watch_queue)
+            watch_sent = cycle;
+         if (watch_sent >= 0 && hrq_valid && !hrq_open && u_score.sq_inst(hrq_addr) == watch_inst
+             && cycle > watch_sent + READ_RISE_LAST)
+            fail($sformatf("delete: read request of deleted queue %0d rose %0d cycles after its delete, latest %0d",
+                           watch_queue, cycle - watch_sent, READ_RISE_LAST));
+         if (watch_sent >= 0 && hwr_valid && u_score.cq_inst(hwr_addr) == watch_inst)
+            fail($sformatf("delete: completion for deleted queue %0d at hwr_ %0d cycles after its delete, with its responses held until after the delete",
+                           watch_queue, cycle - watch_sent));
+      end
+      hrq_open = hrq_valid && !hrq_ready;
+   end
+
+   // Delete of a queue whose fetch waits for a read tag. The host returns no
+   // read data, so FILLER's one-entry reads hold every tag, and the delete
+   // cannot end before the tags are released.
+   task automatic parked_delete();
+      longint deadline;
+      longint released;
+      int     old_inst;
+
+      hrq_stall_pct = 0;
+      fc_hold       = 1'b1;
+      open_queue(FILLER, 64, 64, 1'b0, 1'b1, 0);
+      open_queue(PARKED, 16, 16, 1'b0, 1'b1, 1);
+      old_inst = inst_of(PARKED);
+      tick(20);
+
+      // Two IUs out, responses held
+      ring(PARKED, 2);
+      wait_issued(PARKED, 2, 3000);
+      tick(100);
+
+      // Every read tag taken
+      read_hold = 1'b1;
+      for (int i = 1; i <= TAGS; i++) begin
+         ring(FILLER, 1);
+         deadline = cycle + 500;
+         while (u_score.inst_fetched[inst_of(FILLER)] < i) begin
+            tick(1);
+            check_by(deadline, $sformatf("delete: read request %0d of %0d for queue %0d never came",
+                                         i, TAGS, FILLER));
+         end
+      end
+      if (u_host.pending_reads() != TAGS)
+         fail($sformatf("delete: %0d host reads open, expected %0d", u_host.pending_reads(), TAGS));
+
+      // Fetch of PARKED waiting, then the delete and a create behind it
+      ring(PARKED, 2);
+      tick(200);
+      if (u_score.inst_fetched[old_inst] != 2)
+         fail($sformatf("delete: queue %0d read with all %0d tags busy", PARKED, TAGS));
+      watch_queue = PARKED;
+      watch_inst  = old_inst;
+      watch_sent  = -1;
+      close_queue(PARKED);
+      open_queue(PARKED, 8, 8, 1'b0, 1'b1, 1);
+      deadline = cycle + 200;
+      while (watch_sent < 0) begin
+         tick(1);
+         check_by(deadline, $sformatf("delete: delete of queue %0d never transferred", PARKED));
+      end
+
+      repeat (PARK_CYCLES) begin
+         tick(1);
+         if (u_score.inst_state[old_inst] == 3)
+            fail($sformatf("delete: delete of queue %0d ended with every read tag held, so no fetch of it was waiting",
+                           PARKED));
+      end
+
+      // Tags released
+      read_hold = 1'b0;
+      released  = cycle;
+      deadline  = cycle + 3000;
+      while (u_score.inst_state[inst_of(PARKED)] != 1) begin
+         tick(1);
+         check_by(deadline, $sformatf("delete: delete of queue %0d in cycle %0d, sent while its fetch waited for a read tag, had not ended 3000 cycles after the tags were released in cycle %0d",
+                                      PARKED, watch_sent, released));
+      end
+      $display("delete: queue %0d deleted in cycle %0d with its fetch waiting on %0d busy tags, tags released in cycle %0d, create behind the delete taken in cycle %0d, %0d entries read from the old SQ",
+               PARKED, watch_sent, TAGS, released, cycle, u_score.inst_fetched[old_inst]);
+
+      // The new queue serves its own ring
+      fc_hold = 1'b0;
+      u_fc.answer_held(200);
+      ring(PARKED, 3);
+      wait_posted(PARKED, 3, 3000);
+      drain(10000);
+      watch_inst = -1;
+   endtask
 
    task automatic run_delete();
       longint deadline;
@@ -1027,6 +1133,8 @@ module nqe_tb;
       send_coalesce(GONE, 0, 0);
       complete_one(GONE, written);
       drain(10000);
+
+      parked_delete();
    endtask
 
    // ---- refetch -------------------------------------------------------------
