@@ -179,6 +179,18 @@ if {$band_needed > $core_width} {
     set core_height [snap [expr {$core_width / $core_aspect}] $row_block]
 }
 
+# ---- Frozen outline ---------------------------------------------------------
+# The outline is frozen with the RTL. The size derived from the cell area
+# moves by a site with every synthesis, so it only has to fit inside.
+set frozen_width  344.952
+set frozen_height 138.240
+if {$core_width > $frozen_width + 1e-6 || $core_height > $frozen_height + 1e-6} {
+    error [format "floorplan: a core of %.3f x %.3f um does not fit the frozen %.3f x %.3f um" \
+        $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width  $frozen_width
+set core_height $frozen_height
+
 # Spare width widens the entry buffer channels first, then every other channel alike.
 set spare [expr {$core_width - $band_needed}]
 set entry_gap [expr {min([lindex $entry_channel 1], [lindex $entry_channel 0] + $spare / 2.0)}]
