@@ -81,13 +81,6 @@ output registers that synthesis names after their port, 1,724 in all.
 Every register and SRAM is within the 350 ps insertion and 80 ps skew
 targets at both corners.
 
-The coalescing-time ECO of release 1.3 (ECO notice) adds 7 flops on four
-ungated leaves and buffers two reset leaves. On run R27's ECO'd database
-the clock report gives a latest register of 341.7 ps at SS (a new
-prescaler flop), port registers at 331.2 ps and a register spread of
-60.3 ps at SS and 43.1 ps at FF, and every register and SRAM is within the
-targets at both corners.
-
 2.2 Reset
 ---------
 
@@ -290,11 +283,6 @@ to ``clk``. Functional mode holds it at 0, so the functional models carry
 no arc for it. The other 210 pins without an arc are the unread
 ``frx_data`` bits and ``hrd_last`` and the outputs tied low, which both
 modes hold constant.
-
-Release 1.3's models (the ECO's views) differ from release 1.2's by at
-most 5.93 ps, on the clock's max_clock_tree_path at SS, and by at most
-1.53 ps on any other arc at SS and 0.84 ps at FF (``make eco-lib-diff``).
-Pins, pin order and outline are unchanged.
 
 A model is read with the hand-off SDC of its mode, and the Tcl variable
 ``nqe_corner`` must be set to ``slow`` or ``fast`` before the SDC is read.

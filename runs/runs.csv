@@ -36,3 +36,4 @@ R28,nqe-eco,eco-signoff,10.4,0.0,2.1,0,0,14811,66068,942f00e,r28_release_1_3.rst
 R29a,nqe,scan-order-dry,,,,,,,,1e8f7a5,r29_scan_order.rst
 R29,nqe,signoff,10.5,0.0,2.3,0,0,13799,65711,9dfdab1,r29_scan_order.rst
 R30,nqe-eco,eco-route,,,,,466,,,bf5b783,r30_eco_recovered_base.rst
+R31,nqe,signoff,10.2,0.0,2.4,0,0,13723,65502,d949bbf,r31_sq_head_fix.rst
