@@ -122,8 +122,11 @@ The 9 clock pins over 60 ps at TT are all on one leaf,
 um, driven by ``clkbuf_2_2_0_u_builder.g_assoc[10].gated_clk``, a
 BUFx12f_ASAP7_75t_SL at (126.47, 73.71) um. Its latest register reads
 365.4 ps at SS, where global route read 335.4 ps at worst for the whole
-block. The routed wire of the leaf and of its clock gate's output was not
-examined in this session, so the cause is open.
+block. In the final DEF the leaf has 79.7 um of wire for its 16 pins
+(M3 44.4, M4 27.1, M2 6.8 and M5 1.4 um), and the clock gate's output
+net, from an ICGx4_ASAP7_75t_SL to the four leaf buffers of the gate, has
+71.9 um, almost all on M6 and M7. The slews along the path were not read,
+so the cause is open.
 
 Power by group (``make power-groups`` on this run):
 
