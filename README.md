@@ -344,7 +344,10 @@ Open (weaknesses and work not done, listed so that they are not lost):
   when the count is cleared; and `delete` seed 48 rings 4 entries into a
   full 16-entry SQ after a stale room check, so the host model overwrites
   entries that the engine has not read. The committed runs use the seeds
-  that pass.
+  that pass. The delete run's phase with a fetch waiting for a read tag
+  catches the fetcher's mutant that loses the delete's hold; its guards
+  on read requests and completions of the deleted queue were never seen
+  to fire.
 - The leaf order adds about 59 mm of scan wire (about 6% of the block's
   wire); the tree builder's leaves in the CSN file are wide. The choice
   rule was picked after an offline trial of a few rules on a dump of the
