@@ -174,9 +174,31 @@ Detailed route                         50.9 min      69.7 min
 Peak memory, detailed route            37.6 GB       37.7 GB
 =====================================  ============  ============
 
-6. Not done
+6. Run R32, started
+===================
+
+Run R32 is ``make views`` in the working checkout at commit 2c1ce3b, from
+R31's synthesis (the flow's stamps kept it) with the frozen floorplan. It
+was still in detailed routing when this record was written, and the end
+of the session stops it, so it gives only these figures::
+
+   floorplan: core 344.952 x 138.240 um, utilization 52.9%
+   slack: tree, repaired               slow  setup     -0.1 ps tns       -0.1 ps  hold     15.6 ps tns        0.0 ps
+   slack: tree, repaired               fast  setup    331.2 ps tns        0.0 ps  hold      4.1 ps tns        0.0 ps
+   slack: 1432 hold buffers, 146.1 of 13596.7 um2 of cells (1.07%, limit 2%)
+   slack: global route, repaired       slow  setup     13.7 ps tns        0.0 ps  hold     18.7 ps tns        0.0 ps
+   slack: global route, repaired       fast  setup    295.0 ps tns        0.0 ps  hold      0.5 ps tns        0.0 ps
+   slack: 2052 hold buffers, 209.4 of 13741.5 um2 of cells (1.52%, limit 2%)
+
+Global route had no overflow. Its clock summary read 14 register clock
+pins over 60 ps of slew at SS (R31: 26), the worst at 213.7 ps on the
+clock pin of an exchange context SRAM in both runs. That summary is the
+flow's report at SS on estimated parasitics, and it is not the sign-off
+check at TT, which only the routed database can show.
+
+7. Not done
 ===========
 
-The layout is to be made again from the frozen floorplan (run R32, started
-after this run), with the clock leaf and the clock network's power traced
-before sign-off. No release run from a fresh clone was made.
+The layout is to be made again from the frozen floorplan, with the clock
+leaf and the clock network's power traced before sign-off. No release run
+from a fresh clone was made.

@@ -154,8 +154,11 @@ clock report pass. Three figures miss:
   the SRAMs 58.61 (58.60). The cause of the clock network's rise was not
   traced.
 
-Run R32, the layout again from the frozen floorplan, was started after
-R31 and had not reached detailed routing when this revision was written.
+Run R32, the layout again from the frozen floorplan, reached detailed
+routing with no overflow at global route, setup +13.7 ps and hold +0.5 ps
+(2,052 hold buffers, 1.52%). It was still in detailed routing when this
+revision was written, and the end of the session stops it
+(runs/r31_sq_head_fix.rst, section 6).
 
 ## Coalescing-time change
 
