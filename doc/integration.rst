@@ -55,31 +55,32 @@ its boundary flops must therefore be accounted for at chip level. The clock
 report gives the measured insertion delay and skew for each SRAM and for the
 port register group.
 
-The clock report of run R29's final database (release 1.4's base) gives
-the following figures. Insertion is the late arrival, with the SDC's
-5% late derate. The register mean and spread are taken on the nominal
+The clock report of run R32's final database, the block on main, gives
+the following figures. Insertion is the late arrival, with the SDC's 5%
+late derate. The register mean and spread are taken on the nominal
 arrival, midway between early and late. The fabric should balance its
 tree to the register mean, and allow for the spread about it.
 
-.. table:: Clock insertion of run R29, extracted parasitics
+.. table:: Clock insertion of run R32, extracted parasitics
 
    ========================================  ============  ============
    Figure                                    SS (ps)       FF (ps)
    ========================================  ============  ============
-   Register arrival, mean (nominal)          283.7         184.8
-   Register arrival, mean (late)             305.4         198.2
-   Register spread, all registers            47.0          37.4
-   Latest register, late arrival             330.9         220.0
-   Port register group, latest               324.2         217.6
-   Port register group, skew to registers    46.2          37.4
-   SRAM clock pins, insertion                267.2-316.3   178.8-236.9
-   SRAM skew to the registers, worst         56.9          54.2
+   Register arrival, mean (nominal)          284.2         185.5
+   Register arrival, mean (late)             306.0         198.9
+   Register spread, all registers            64.2          50.5
+   Latest register, late arrival             349.9         234.4
+   Port register group, latest               323.3         212.5
+   Port register group, skew to registers    59.5          43.9
+   SRAM clock pins, insertion                272.1-311.6   186.6-230.0
+   SRAM skew to the registers, worst         70.3          48.2
    ========================================  ============  ============
 
 The port register group holds the registers under ``u_port_*`` and the
 output registers that synthesis names after their port, 1,724 in all.
 Every register and SRAM is within the 350 ps insertion and 80 ps skew
-targets at both corners.
+targets at both corners. The latest register at SS is 0.1 ps inside the
+insertion target.
 
 2.2 Reset
 ---------
@@ -209,29 +210,25 @@ functional use.
 
 Sign-off times ``scan_en`` itself in scan shift, as an input with the shift
 budget of section 5. Its paths end at the ``SE`` pin of every scan flop and
-clock gate and at the chip enable of every SRAM (20,793 endpoints). The
-tester must therefore change ``scan_en`` within the shift budget after a
-``clk`` edge, and the next edge, a capture edge included, must come a full
-shift period later.
+clock gate and at the chip enable of every SRAM (20,785 endpoints in run
+R32). The tester must therefore change ``scan_en`` within the shift budget
+after a ``clk`` edge, and the next edge, a capture edge included, must come
+a full shift period later.
 
 Each scan flop keeps the inverted state of the flop that synthesis chose, so
 every stage inverts, and a chain of odd length delivers the complement of
-what was shifted in. The coalescing-time ECO of release 1.3 stitches its
-7 new flops into chains 8 (four) and 9 (three), so chain 9 now delivers
-the complement too, and test patterns must be generated again. The scan
-shift simulation of run R27's ECO'd netlist gives the chains below (``make
-eco-checks``); each shifted four patterns through. Release 1.2 had chain 8
-of 1,259 and chain 9 of 1,258 flops (20,137 in all).
+what was shifted in. The block on main has 16 chains of 1,259 flops each,
+so every ``scan_out`` delivers the complement. The scan shift simulation of
+run R32's final netlist, an own check of ``make signoff``, gives the chains
+below; each shifted four patterns through. Release 1.3 has other chain
+lengths, given in that release's documents (tag ``v1.3``).
 
-.. table:: Scan chains, run R27 (release 1.3)
+.. table:: Scan chains, run R32
 
    ================================  ======  ========  ==========
    Chains                            Count   Flops     scan_out
    ================================  ======  ========  ==========
-   0, 2, 4, 6, 11, 13                6       1,258     true
-   1, 3, 5, 7, 10, 12, 14, 15        8       1,259     inverted
-   9                                 1       1,261     inverted
-   8                                 1       1,263     inverted
+   0 to 15                           16      1,259     inverted
    All                               16      20,144
    ================================  ======  ========  ==========
 
@@ -240,7 +237,7 @@ of 1,259 and chain 9 of 1,258 flops (20,137 in all).
 
 The views below are built by ``make views`` from the final database, each
 timing model in a session of its own. The LEF abstract, the four Liberty
-models and both SDCs of run R23 are kept under views/ in the repository, and
+models and both SDCs of run R32 are kept under views/ in the repository, and
 sign-off's rebuilt check compares them with those just built.
 
 .. table:: Hand-off views
@@ -325,13 +322,13 @@ alone, each delay carries the register's clock arrival after the ``clk`` port
 instead, the late arrival on ``-max`` delays and the early one on ``-min``,
 as the timer takes a reference pin. Both modes give the same registers.
 
-.. table:: Reference registers, run R23
+.. table:: Reference registers, run R32
 
    ======  ================================================  ==========  =========
    Corner  Register clock pin                                Early (ps)  Late (ps)
    ======  ================================================  ==========  =========
-   SS      ``u_builder.csn[1088]$_DFF_P_/CLK``               259.3       304.3
-   FF      ``u_builder.csn[4067]$_DFF_P_/CLK``               169.6       197.9
+   SS      ``u_port_hrd.skid_data[216]$_DFFE_PP_/CLK``       261.9       306.5
+   FF      ``u_builder.csn[4677]$_DFF_P_/CLK``               172.3       198.6
    ======  ================================================  ==========  =========
 
 8.2 Construction
@@ -362,20 +359,19 @@ margined model reads sign-off's slack less 0.1 ps at the SDC's 4 fF load and
 BUFx4 input driver. The raw models read the differences below, which is
 also the margin of each arc.
 
-.. table:: Raw model slack less sign-off's, run R23
+.. table:: Raw model slack less sign-off's, functional models, run R32
 
    ======  ==============  ==============  ==============  ==============
    Corner  Input setup     Input hold      Output setup    Output hold
    ======  ==============  ==============  ==============  ==============
-   SS      +7.4 to +29.7   +27.2 to +37.5  +13.9 to +25.2  +38.6 to +62.1
-   FF      +6.4 to +17.0   +15.0 to +19.9  +8.5 to +13.4   +22.9 to +34.2
+   SS      +9.0 to +27.4   +26.3 to +37.9  +14.0 to +28.9  +38.4 to +59.0
+   FF      +7.0 to +16.7   +14.5 to +20.1  +8.6 to +16.1   +23.3 to +33.7
    ======  ==============  ==============  ==============  ==============
 
-The shift models read the same differences as the functional ones, and
-``scan_en`` besides. On run R28's final database its raw arcs read +22.5 ps
-on setup and +43.5 ps on hold at SS, and +17.6 ps and +23.0 ps at FF, which
-widens the input hold range of the shift models. Each model's header gives
-its own ranges.
+The shift models read the same output ranges. With ``scan_en`` among their
+inputs, their input ranges are +9.0 to +29.6 ps on setup and +26.3 to
++37.9 ps on hold at SS, and +7.0 to +17.0 ps and +14.5 to +20.7 ps at FF.
+Each model's header gives its own ranges.
 
 The sessions that read the netlist for the views load the kit's sequential
 libraries as sign-off loads them, with the ``when`` condition taken off the
@@ -404,50 +400,45 @@ output's hold arc made 3 ps optimistic, on a reading with one port left
 out, on the FF shift model with the hold constraint of ``scan_en`` made
 3 ps optimistic and on shift readings without ``scan_en``.
 
-Run R23 compared 9,120 port checks in the four models. None reads above
-sign-off, and none reads more than 0.1 ps below it. The worst port of each
-group is given below, as model / sign-off in ps.
+Run R32 compared 9,124 port checks in the four models, ``scan_en`` in the
+two shift models included. None reads above sign-off, and none reads more
+than 0.1 ps below it. The worst port of each group is given below, as
+model / sign-off in ps.
 
-.. table:: Worst port slack of the models and of sign-off, run R23
+.. table:: Worst port slack of the models and of sign-off, run R32
 
-   =======================  ======  ======  =================  =============  =================  ===============
-   Interface                Mode    Corner  Input setup        Input hold     Output setup       Output hold
-   =======================  ======  ======  =================  =============  =================  ===============
-   Host read and write      Func    SS      +48.4 / +48.5      +56.4 / +56.5  +348.6 / +348.7    +90.0 / +90.1
-   FC transmit and receive  Func    SS      +127.0 / +127.1    +53.7 / +53.8  +420.1 / +420.2    +103.1 / +103.2
-   Doorbell and MSI-X       Func    SS      +386.6 / +386.7    +70.0 / +70.1  +550.4 / +550.5    +102.4 / +102.5
-   Clock, reset and scan    Func    SS      +457.0 / +457.1    +56.6 / +56.7  +512.4 / +512.5    +93.8 / +93.9
-   Host read and write      Func    FF      +333.6 / +333.7    +16.8 / +16.9  +513.0 / +513.1    +42.1 / +42.2
-   FC transmit and receive  Func    FF      +362.0 / +362.1    +13.2 / +13.3  +516.7 / +516.8    +50.7 / +50.8
-   Doorbell and MSI-X       Func    FF      +549.9 / +550.0    +21.0 / +21.1  +635.4 / +635.5    +48.9 / +49.0
-   Clock, reset and scan    Func    FF      +586.4 / +586.5    +16.1 / +16.2  +622.4 / +622.5    +45.6 / +45.7
-   Host read and write      Shift   SS      +5342.4 / +5342.5  +56.4 / +56.5  +5642.6 / +5642.7  +90.0 / +90.1
-   FC transmit and receive  Shift   SS      +5481.0 / +5481.1  +53.7 / +53.8  +5774.1 / +5774.2  +103.1 / +103.2
-   Doorbell and MSI-X       Shift   SS      +5630.6 / +5630.7  +70.0 / +70.1  +5794.4 / +5794.5  +102.4 / +102.5
-   Clock, reset and scan    Shift   SS      +5701.0 / +5701.1  +56.6 / +56.7  +5756.4 / +5756.5  +93.8 / +93.9
-   Host read and write      Shift   FF      +5627.6 / +5627.7  +16.8 / +16.9  +5807.0 / +5807.1  +42.1 / +42.2
-   FC transmit and receive  Shift   FF      +5716.0 / +5716.1  +13.2 / +13.3  +5870.7 / +5870.8  +50.7 / +50.8
-   Doorbell and MSI-X       Shift   FF      +5793.9 / +5794.0  +21.0 / +21.1  +5879.4 / +5879.5  +48.9 / +49.0
-   Clock, reset and scan    Shift   FF      +5830.4 / +5830.5  +16.1 / +16.2  +5866.4 / +5866.5  +45.6 / +45.7
-   =======================  ======  ======  =================  =============  =================  ===============
+   =======================  ======  ======  =================  ===============  =================  ===============
+   Interface                Mode    Corner  Input setup        Input hold       Output setup       Output hold
+   =======================  ======  ======  =================  ===============  =================  ===============
+   Host read and write      Func    SS      +49.8 / +49.9      +58.5 / +58.6    +265.7 / +265.8    +88.7 / +88.8
+   FC transmit and receive  Func    SS      +146.9 / +147.0    +62.8 / +62.9    +423.1 / +423.2    +110.9 / +111.0
+   Doorbell and MSI-X       Func    SS      +395.7 / +395.8    +40.8 / +40.9    +533.2 / +533.3    +122.6 / +122.7
+   Clock, reset and scan    Func    SS      +429.8 / +429.9    +44.3 / +44.4    +530.9 / +531.0    +113.8 / +113.9
+   Host read and write      Func    FF      +357.3 / +357.4    +21.2 / +21.3    +452.9 / +453.0    +40.9 / +41.0
+   FC transmit and receive  Func    FF      +376.7 / +376.8    +21.4 / +21.5    +515.2 / +515.3    +56.2 / +56.3
+   Doorbell and MSI-X       Func    FF      +546.6 / +546.7    +9.4 / +9.5      +627.8 / +627.9    +58.6 / +58.7
+   Clock, reset and scan    Func    FF      +572.2 / +572.3    +7.9 / +8.0      +617.5 / +617.6    +54.5 / +54.6
+   Host read and write      Shift   SS      +5343.8 / +5343.9  +58.5 / +58.6    +5559.7 / +5559.8  +88.7 / +88.8
+   FC transmit and receive  Shift   SS      +5500.9 / +5501.0  +62.8 / +62.9    +5777.1 / +5777.2  +110.9 / +111.0
+   Doorbell and MSI-X       Shift   SS      +5639.7 / +5639.8  +40.8 / +40.9    +5777.2 / +5777.3  +122.6 / +122.7
+   Clock, reset and scan    Shift   SS      +5277.1 / +5277.2  +44.3 / +44.4    +5774.9 / +5775.0  +113.8 / +113.9
+   Host read and write      Shift   FF      +5651.3 / +5651.4  +21.2 / +21.3    +5746.9 / +5747.0  +40.9 / +41.0
+   FC transmit and receive  Shift   FF      +5730.7 / +5730.8  +21.4 / +21.5    +5869.2 / +5869.3  +56.2 / +56.3
+   Doorbell and MSI-X       Shift   FF      +5790.6 / +5790.7  +9.4 / +9.5      +5871.8 / +5871.9  +58.6 / +58.7
+   Clock, reset and scan    Shift   FF      +5539.5 / +5539.6  +7.9 / +8.0      +5861.5 / +5861.6  +54.5 / +54.6
+   =======================  ======  ======  =================  ===============  =================  ===============
 
-Release 1.1's models read up to 29.7 ps above sign-off on inputs and up to
-23.4 ps above it on output hold.
+``scan_en`` is the worst input for setup in the clock, reset and scan
+group of the shift models at both corners. Its own readings are given
+below, as model / sign-off in ps.
 
-The shift models with ``scan_en`` arcs were compared on run R28's final
-database, against a sign-off run of the shift mode that times the enable.
-All 9,124 port checks agree as above, none above sign-off and none more than
-0.1 ps below it, and the functional models are unchanged. ``scan_en`` is
-now the worst input for setup in the clock, reset and scan group at both
-corners. Its readings are given below, as model / sign-off in ps.
-
-.. table:: Slack of ``scan_en`` in scan shift, run R28's database
+.. table:: Slack of ``scan_en`` in scan shift, run R32
 
    ======  =================  ===============
    Corner  Input setup        Input hold
    ======  =================  ===============
-   SS      +5259.7 / +5259.8  +112.4 / +112.5
-   FF      +5511.2 / +5511.3  +64.3 / +64.4
+   SS      +5277.1 / +5277.2  +122.1 / +122.2
+   FF      +5539.5 / +5539.6  +59.3 / +59.4
    ======  =================  ===============
 
 8.4 Limits
@@ -478,26 +469,26 @@ on VDD and 30 on VSS, and the own check ``make sources`` fails when the two
 differ.
 
 The following table gives the power at TT on the workload activity by
-group (``make power-groups`` on run R29's sign-off run) and the static drop.
+group (``make power-groups`` on run R32's sign-off run) and the static drop.
 
-.. table:: Power and static drop, run R29
+.. table:: Power and static drop, run R32
 
    ====================================  ======================================
-   Figure                                R29 sign-off
+   Figure                                R32 sign-off
    ====================================  ======================================
-   Power at TT, workload activity        76.83 mW
-   SRAMs                                 58.60 mW, 17.30 mW of it assumed
-   Clock network                         10.29 mW
-   Registers                             5.03 mW
-   Combinational logic                   2.89 mW
+   Power at TT, workload activity        76.89 mW
+   SRAMs                                 58.61 mW, 17.30 mW of it assumed
+   Clock network                         10.23 mW
+   Registers                             5.07 mW
+   Combinational logic                   2.96 mW
    Hold buffers                          0.02 mW
-   Leakage, within the groups above      2.59 mW
-   Static drop, VDD                      1.95% (13.7 mV, limit 3%)
-   Static drop, VSS                      2.07% (14.5 mV, limit 3%)
+   Leakage, within the groups above      2.58 mW
+   Static drop, VDD                      1.97% (13.8 mV, limit 3%)
+   Static drop, VSS                      1.97% (13.8 mV, limit 3%)
    ====================================  ======================================
 
 The SRAM row holds what the SRAMs' typical-only Liberty views state
-(41.30 mW) and the power that the sign-off limits assume for each copy
+(41.31 mW) and the power that the sign-off limits assume for each copy
 (1.6 mW for each 256x128 and 64x256 SRAM, 0.7 mW for each 256x34 and
 256x32 SRAM), so the power and the drop are estimates. The activity comes
 from a bench run without cell delays, so glitch power is left out.

@@ -92,31 +92,18 @@ times the planned count, 72,000 cells.
 
 ## SQ head fix
 
-A completion reports the SQ head as it stands when it takes its CQ slot.
-Queue state used to give completion slot requests fixed precedence over
-head advances at every start slot. While the completion writer drained a
-backlog after `hwr_ready` returned, it held a slot request at every slot,
-and a retiring tag's head advance waited for the whole drain. A completion
-could then report a head that left out its own long-issued command, and a
-host with a 2-entry SQ saw a full ring with nothing outstanding. Head
-advances now take the start slot first (rtl/nqe_queue_state.sv). They come
-at most one per retired tag, so slots and fetches are only delayed: the
-sustained rates and latencies are unchanged within 0.03 cycles.
-
-The interface specification (section 4.3) bounds the lag at the ports: the
-SQ head in a completion covers every read request of the queue whose IUs,
-and those of every older request, had all transferred on `ftx_` at least
-200 cycles before the completion's response transferred on `frx_`. The
-bench holds every completion of a live queue to this bound in every run.
-The new test `sqhead`, which shares a run with `refetch` because sign-off
-allows at most 12 bench runs, stalls `hwr_ready` for 200 to 1,500 cycles
-while eight queues issue and a 2-entry queue issues one command, and its
-host takes SQ room only from the reported head. With queue state of
-bdae33d the run fails on every seed tried (lags of 150 to 432 cycles, and
-the 2-entry queue stuck at its own slot); with the fix it passes, and the
-largest lag over 70 seeds of the other tests was 98 cycles (exchanges).
-The bound of 200 comes from the 32 read tags retiring one at a time in
-about 4 cycles each, not from a proof.
+Queue state gives an SQ head advance the start slot before a completion's
+slot request (rtl/nqe_queue_state.sv), so a head advance never waits for a
+backlog of completions to drain, and a completion reports the SQ head as
+it stands when it takes its CQ slot. The bound is
+that of the interface specification (section 4.3): the SQ head in a
+completion covers every read request of the queue whose IUs, and those of
+every older request, had all transferred on `ftx_` at least 200 cycles
+before the completion's response transferred on `frx_`. The bench holds
+every completion of a live queue to it in every run, and the test `sqhead`
+(in one bench run with `refetch`) stalls `hwr_ready` for 200 to 1,500
+cycles while a 2-entry queue takes SQ room only from the reported head.
+The bound of 200 cycles is not proved.
 
 ## Run R32
 
@@ -324,9 +311,6 @@ Open (weaknesses and work not done, listed so that they are not lost):
 
 - The block with the SQ head fix is signed off in the working checkout
   only (run R32). Its release run from a fresh clone has not been made.
-- The integration notes' tables of clock insertion and power (run R29),
-  of the scan chains (run R27) and the views section (run R23) were not
-  made again for run R32; the README's table holds R32's figures.
 - The latest register of run R32 arrives 0.1 ps inside the clock report's
   350 ps limit at SS.
 - The patch stage's closing check (no register clock leaf over the limit
