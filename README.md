@@ -15,15 +15,21 @@ in blue, the standard-cell rows in light grey, the signal pins of the south
 edge in purple, the M9 and M8 power straps in tan and the clock trunk on M6
 and M7 in red above the lighter clock tree.
 
-The block on main is **signed off** in the working checkout: run R32, the
-SQ head fix and the coalescing-time change laid out from the frozen
-floorplan, gave **SIGNOFF PASS** with 29 checks passed, and its clock
-report, own checks, floorplan check and model comparison passed (section
-"Run R32"). No release run from a fresh clone has been made with it, so
-release 1.3 (tag `v1.3`, commit 942f00e) stays the last released hand-off:
-release 1.2's layout with the coalescing-time ECO, SIGNOFF PASS from a
-fresh clone (run R28, section "Releases"). Release 1.3's RTL still holds
-the SQ head fault that section "SQ head fix" describes.
+The block on main is **not signed off**. Sign-off is `make signoff`
+rebuilding every level from a clean checkout to GDS, the sign-off run
+passing at every level and the project's own scripts passing, and no such
+run has passed yet for the block on main. Run R32, the SQ head fix and the
+coalescing-time change laid out from the frozen floorplan, gave **SIGNOFF
+PASS** with 29 checks passed in the working checkout, and its clock report,
+own checks, floorplan check and model comparison passed (section "Run
+R32"); it took an earlier run's synthesis through the stage stamps, and
+its patch stage was added to the chain after its first route. Release 1.3
+(tag `v1.3`, commit 942f00e) stays the last released hand-off: release
+1.2's layout with the coalescing-time ECO, SIGNOFF PASS from a fresh clone
+(run R28, section "Releases"). Release 1.3's RTL gives completion slot
+requests precedence over SQ head advances, so its completions can break
+the SQ head bound of section "SQ head fix" while a backlog of completions
+drains.
 
 Run R32 is one new layout, from the floorplan to GDS, of the RTL of commit
 64b6b64. That RTL holds two changes since the layout of release 1.2: the
@@ -254,9 +260,6 @@ Figures are those of run R32 (working checkout, RTL of 64b6b64, flow of
 
 Closed:
 
-- Run R32: the SQ head fix and the coalescing-time change laid out in the
-  frozen outline, SIGNOFF PASS with 29 checks, with the clock report, the
-  own checks and the model comparison passing (section "Run R32").
 - The SQ head fix in the RTL, its bench test and the SQ head bound in
   every bench run (SQ head fix), with the bench, coverage and mutants
   passing in run R32's sign-off run.
@@ -309,8 +312,10 @@ Closed:
 
 Open (weaknesses and work not done, listed so that they are not lost):
 
-- The block with the SQ head fix is signed off in the working checkout
-  only (run R32). Its release run from a fresh clone has not been made.
+- The block on main is not signed off: no `make signoff` from a clean
+  checkout has passed with the SQ head fix. Run R32 (SIGNOFF PASS with 29
+  checks, with the clock report, the own checks and the model comparison
+  passing) ran in the working checkout (section "Run R32").
 - The latest register of run R32 arrives 0.1 ps inside the clock report's
   350 ps limit at SS.
 - The patch stage's closing check (no register clock leaf over the limit
@@ -318,8 +323,6 @@ Open (weaknesses and work not done, listed so that they are not lost):
   and hold misses, which the check uses, found the one leaf and the one
   hold miss that sign-off failed on the unpatched database (dry run,
   runs/r32_patch.rst).
-- Run R32 ran in the working checkout. No release run from a fresh clone
-  has been made with the fix.
 - The SQ head bound of 200 cycles rests on the tags' retirement rate and on
   the bench: the largest lag seen after the fix was 98 cycles (exchanges,
   70 seeds). It is not proved. The bench's check sees a queue's head only
