@@ -38,3 +38,4 @@ R29,nqe,signoff,10.5,0.0,2.3,0,0,13799,65711,9dfdab1,r29_scan_order.rst
 R30,nqe-eco,eco-route,,,,,466,,,bf5b783,r30_eco_recovered_base.rst
 R31,nqe,signoff,10.2,0.0,2.4,0,0,13723,65502,d949bbf,r31_sq_head_fix.rst
 R32,nqe,signoff,9.5,0.0,2.5,0,0,13743,65502,f0f9444,r32_patch.rst
+R33,nqe,signoff,9.5,0.0,2.5,0,0,13743,65502,aa051f7,r33_clean_checkout.rst

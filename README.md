@@ -8,54 +8,56 @@ completion entry to the host and raises MSI-X after per-queue coalescing. It
 is one flat ASAP7 block at 850 MHz with 17 SRAMs and all 1,352 pins on its
 long south edge.
 
-![Final layout of run R32: SRAMs, rows, pins, power straps and clock trunk](runs/nqe_final.png)
+![Final layout of the block on main: SRAMs, rows, pins, power straps and clock trunk](runs/nqe_final.png)
 
-The picture shows run R32's final database (7_final.def) with its 17 SRAMs
-in blue, the standard-cell rows in light grey, the signal pins of the south
-edge in purple, the M9 and M8 power straps in tan and the clock trunk on M6
-and M7 in red above the lighter clock tree.
+The picture shows the final database of the block on main (7_final.def of
+run R32, which run R33 rebuilt byte for byte) with its 17 SRAMs in blue,
+the standard-cell rows in light grey, the signal pins of the south edge in
+purple, the M9 and M8 power straps in tan and the clock trunk on M6 and M7
+in red above the lighter clock tree.
 
-The block on main is **not signed off**. Sign-off is `make signoff`
-rebuilding every level from a clean checkout to GDS, the sign-off run
-passing at every level and the project's own scripts passing, and no such
-run has passed yet for the block on main. Run R32, the SQ head fix and the
-coalescing-time change laid out from the frozen floorplan, gave **SIGNOFF
-PASS** with 29 checks passed in the working checkout, and its clock report,
-own checks, floorplan check and model comparison passed (section "Run
-R32"); it took an earlier run's synthesis through the stage stamps, and
-its patch stage was added to the chain after its first route. Release 1.3
-(tag `v1.3`, commit 942f00e) stays the last released hand-off: release
-1.2's layout with the coalescing-time ECO, SIGNOFF PASS from a fresh clone
-(run R28, section "Releases"). Release 1.3's RTL gives completion slot
-requests precedence over SQ head advances, so its completions can break
-the SQ head bound of section "SQ head fix" while a backlog of completions
-drains.
+The block on main is **signed off**. Run R33 is `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit aa051f7 with an empty
+build folder. It rebuilt every level from synthesis to GDS, the patch
+stage and the flavour ECO included, and the views, and gave **SIGNOFF
+PASS** with 28 checks passed (the lock check does not apply in a clone),
+and its clock report, own checks with their bad cases, floorplan check and
+timing-model comparison passed (section "Sign-off, run R33"). Its final
+database is that of run R32 byte for byte, and its views equal those under
+views/. The commits after aa051f7 change documents and run records only.
+No release has been tagged from it: release 1.3 (tag `v1.3`, commit
+942f00e) is the last tagged release, release 1.2's layout with the
+coalescing-time ECO, SIGNOFF PASS from a fresh clone (run R28, section
+"Releases"). Release 1.3's RTL gives completion slot requests precedence
+over SQ head advances, so its completions can break the SQ head bound of
+section "SQ head fix" while a backlog of completions drains.
 
-Run R32 is one new layout, from the floorplan to GDS, of the RTL of commit
-64b6b64. That RTL holds two changes since the layout of release 1.2: the
+The block on main is one layout, from the floorplan to GDS, of the RTL of
+commit 64b6b64. That RTL holds two changes since the layout of release 1.2: the
 coalescing time threshold counts in NVMe's unit of 100 us (release 1.3 took
 this change as an ECO on release 1.2's database), and queue state gives SQ
 head advances precedence over completion slots, so that a completion's SQ
 head no longer lags issued commands for as long as a backlog of completions
 takes to drain (section "SQ head fix"). The flow orders the scan chains by
 clock leaf, times `scan_en` in shift mode, keeps the frozen outline, and
-patches the routed database (section "Run R32").
+patches the routed database (section "Sign-off, run R33").
 
 ## Targets and results
 
-The following table gives each target with its figure in run R32 and, for
+The following table gives each target with its figure in run R33 and, for
 comparison, in release 1.3, whose block is release 1.2's layout with the
-coalescing ECO (run R28, fresh clone of 942f00e). Bench figures of R32 are
+coalescing ECO (run R28, fresh clone of 942f00e). Bench figures of R33 are
 from its sign-off run, layout figures from its stages, its clock report and
-its sign-off run (runs/r32_patch.rst, runs/runs.csv): clock tree and
-repair on placement parasitics, global route on its own parasitics, the
+its sign-off run (runs/r33_clean_checkout.rst, runs/runs.csv): clock tree
+and repair on placement parasitics, global route on its own parasitics, the
 rest on parasitics extracted from the routed database, all with 35 ps
 uncertainty, 5% derates and 10% on the SRAMs. Figures that rest on the
-SRAMs' typical-only timing views are estimates. R32's figures come from
-the RTL of commit 64b6b64, the flow of commit 8674c2c and the views of
-commit f0f9444. Release 1.3's layout stages are release 1.2's (run R22).
+SRAMs' typical-only timing views are estimates. R33 is a fresh clone of
+commit aa051f7: the RTL of commit 64b6b64, the flow of commit 8674c2c and
+the views of commit f0f9444. Release 1.3's layout stages are release 1.2's
+(run R22).
 
-| Target | Goal | Run R32 | Release 1.3 (R28) |
+| Target | Goal | Run R33 | Release 1.3 (R28) |
 |---|---|---|---|
 | Cycles per command issued, sustained | at most 8 | 6.51 | 6.50 |
 | Cycles per completion posted, sustained | at most 8 | 6.46 | 6.43 |
@@ -88,7 +90,7 @@ commit f0f9444. Release 1.3's layout stages are release 1.2's (run R22).
 | Static IR drop, VDD and VSS | at most 3% | 1.97%, 1.97% | 1.95%, 1.94% |
 | Power at TT, workload activity | at most 77.03 mW | 76.89 mW (clock network 10.23) | 77.03 mW |
 | Cell area, routed | at most 14,000 um2 | 13,743 um2 | 14,811 um2 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not applicable in a clone) | SIGNOFF PASS, 29 checks |
 | Timing model ports above sign-off | none | 0 of 9,124, at most 0.1 ps below | 0 of 9,120 |
 
 The planned 48,000 cells were corrected to the first synthesis in the
@@ -101,57 +103,50 @@ times the planned count, 72,000 cells.
 Queue state gives an SQ head advance the start slot before a completion's
 slot request (rtl/nqe_queue_state.sv), so a head advance never waits for a
 backlog of completions to drain, and a completion reports the SQ head as
-it stands when it takes its CQ slot. The bound is
-that of the interface specification (section 4.3): the SQ head in a
-completion covers every read request of the queue whose IUs, and those of
-every older request, had all transferred on `ftx_` at least 200 cycles
-before the completion's response transferred on `frx_`. The bench holds
+it stands when it takes its CQ slot. The bound is that of the interface
+specification (section 4.3): the SQ head in a completion covers every read
+request of the queue whose IUs, and those of every older request, had all
+transferred on `ftx_` at least 200 cycles before the completion's response
+transferred on `frx_`. The bench holds
 every completion of a live queue to it in every run, and the test `sqhead`
 (in one bench run with `refetch`) stalls `hwr_ready` for 200 to 1,500
 cycles while a 2-entry queue takes SQ room only from the reported head.
 The bound of 200 cycles is not proved.
 
-## Run R32
+## Sign-off, run R33
 
-Run R32 lays out the RTL of commit 64b6b64 from the floorplan that keeps
-the frozen outline, in the working checkout, with `make views` and a whole
-sign-off run (runs/r32_patch.rst). Synthesis is run R31's (65,502 cells),
-which the stages' hash stamps kept. Its first final database, before the
-patch stage existed, gave SIGNOFF FAIL on two small misses that no
-flavour swap can mend:
-
-- One scan path (`u_fetch.retire_tag[1]` to `u_fetch.tag_queue[8][0]/SI`,
-  no cell between the flops) missed hold at FF by 1.06 ps in both modes.
-- 3 of 20,144 register clock pins read 63.4 ps of slew at TT against 60 ps:
-  port registers at the south edge that the tree builder had clustered
-  into a leaf whose buffer and other 10 flops stand 50 um north.
-
-Power at TT on that database was 76.88 mW, under the 77.03 mW goal, and
-the die kept the frozen outline.
+Run R33 ran `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit aa051f7, with an empty build folder and an empty HOME, every flow
+stage at 4 threads and the detailed router at its own 12
+(runs/r33_clean_checkout.rst). It started at 03:54, reached the final
+database at 06:46 and ended its checks at 07:47 (3 h 53 min). Every stage
+repeated run R32 (runs/r32_patch.rst): synthesis gave 65,502 cells, global
+route had no overflow (setup +13.7 ps at SS, hold +0.5 ps at FF after
+repair), and the first detailed route ended with no marker (56 min, 38.0
+GB peak).
 
 The patch stage (`make eco-patch`, flow/eco_patch.tcl; clock and route
-document, section 4) now runs on the routed database before the flavour
-ECO. It splits each register clock leaf with a clock pin over 60 ps at SS
-into two groups by place, with a copy of the leaf buffer on the same input
-net driving the farther group, gives each hold miss under 2 ps at FF a
-delay cell, and routes the whole block again inside the kept guides. On
-R32's routed database it split the one leaf and added 9 delay cells, the
-second detailed route ended with no marker (68.4 min at 12 threads, 40.2
-GB), and the flavour ECO then made 303 swaps. A route of the changed nets
-alone, with every other net wired, was tried twice and stopped in its
-first pass at over two million markers and 45 GB.
+document, section 4) runs on the routed database before the flavour ECO.
+It splits each register clock leaf with a clock pin over 60 ps at SS into
+two groups by place, with a copy of the leaf buffer on the same input net
+driving the farther group, gives each hold miss under 2 ps at FF a delay
+cell, and routes the whole block again inside the kept guides. In R33 it
+split one leaf (66.7 ps at SS) and added 9 delay cells, the second route
+ended with no marker (57.0 min, 39.9 GB peak), and the flavour ECO made
+303 swaps. The final database is run R32's byte for byte.
 
-Sign-off of the patched database, `signoff run signoff/nqe.toml -j 8
---record` with the views of commit f0f9444 under views/, gave **SIGNOFF
-PASS** with 29 checks passed (`rebuilt` included): setup +9.5 ps at SS,
-hold +2.5 ps at FF in both modes, no pin over any slew limit, the worst
-register clock pin at 51.6 ps of slew at TT, power 76.89 mW at TT, cell
-area 13,743 um2 and static drop 1.97% on each rail. The clock report
+The sign-off run gave **SIGNOFF PASS** with 28 checks passed (`rebuilt`
+included; `lock` does not apply in a clone, and `signoff lock` passes in
+the working checkout): setup +9.5 ps at SS, hold +2.5 ps at FF in both
+modes, no pin over any slew limit, the worst register clock pin at 51.6 ps
+of slew at TT, power 76.89 mW at TT, cell area 13,743 um2 and static drop
+1.97% on each rail. Its record equals runs/signoff.csv. The clock report
 passed with the latest register at 349.9 ps at SS, 0.1 ps inside its
 limit. The scan shift simulation (16 chains of 1,259), the other own
 checks with their bad cases and the floorplan check of the final DEF
-passed. The model comparison (`make views-compare`) read 9,124 port checks in the
-four models, none above sign-off and at most 0.1 ps below it.
+passed. The model comparison (`make views-compare`) read 9,124 port checks
+in the four models, none above sign-off and at most 0.1 ps below it, and
+`make test-views-compare` saw each of its bad cases fail.
 
 ## Coalescing-time change
 
@@ -159,7 +154,7 @@ The coalescing time threshold counts in units of 84,992 cycles (100 us at
 850 MHz) (datasheet, section 3.3). Release 1.3 took the change as an ECO on
 release 1.2's routed database (ECO notice, doc/eco_coalesce.rst), and its
 patch eco/coalesce.patch is now applied to rtl/, tb/, model/, tests/ and
-doc/, so that run R32 lays it out with the rest of the block. The ECO's
+doc/, so that the block on main carries it in its layout. The ECO's
 stages and reports (eco/eco.mk, eco/report.mk), its configuration
 (signoff/nqe_eco_coalesce.toml), its scripts and its views (eco/views) stay
 in the tree as release 1.3's. The Makefile no longer includes them and CI
@@ -172,7 +167,7 @@ ECO's first route did not finish (run R30, runs/r30_eco_recovered_base.rst).
 
 Release 1.4 was to recover the cell area that the order of the scan chains
 cost, and to time the scan enable tree in shift mode. Both flow changes are
-in the flow and in run R32's layout:
+in the flow and in the layout of the block on main:
 
 - The tree stage stitches the 16 chains again by clock leaf, after its
   padding and SRAM clocks and before repair (flow/scan_order.tcl; clock
@@ -181,7 +176,7 @@ in the flow and in run R32's layout:
   global route's 8 ps hold margin from 11,411 to 1,248, for 59 mm more
   scan wire. Run R29 built the recovered base (SIGNOFF PASS, 2,070 hold
   buffers, 1.53% of the cell area against release 1.3's 8.27%;
-  runs/r29_scan_order.rst), and run R32 repeats it with the new RTL.
+  runs/r29_scan_order.rst), and runs R32 and R33 repeat it with the new RTL.
 - Sign-off's shift mode does not hold `scan_en`. The enable is timed as a
   data input with the shift budget at every scan flop, clock gate and SRAM
   enable, the shift models carry its arcs, and sign-off counts one
@@ -255,15 +250,19 @@ An RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Figures are those of run R32 (working checkout, RTL of 64b6b64, flow of
-8674c2c, views of f0f9444) unless another run is named.
+Figures are those of run R33 (fresh clone of aa051f7: RTL of 64b6b64,
+flow of 8674c2c, views of f0f9444) unless another run is named.
 
 Closed:
 
+- Sign-off of the block on main: run R33, `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout, SIGNOFF PASS with 28
+  checks (lock not applicable in a clone), with the clock report, the own
+  checks and their bad cases, the floorplan check and the model comparison
+  passing (section "Sign-off, run R33").
 - The SQ head fix in the RTL, its bench test and the SQ head bound in
   every bench run (SQ head fix), with the bench, coverage and mutants
-  passing in run R32's sign-off run.
-
+  passing in run R33's sign-off run.
 - Specification (doc/spec.rst), interface (doc/interface.rst), integration
   notes, review table (doc/design_review.rst), models datasheet, floorplan
   and clock-and-route documents. The SQ head bound (interface, section 4.3)
@@ -304,7 +303,8 @@ Closed:
   run): LEF abstract, netlist, SPEF at SS and FF, GDS, SDCs of both modes
   that source nothing, and four Liberty models (functional mode and scan
   shift at SS and FF), each in a session of its own. The LEF abstract, the
-  four models and both SDCs under views/ are run R32's.
+  four models and both SDCs under views/ are run R32's, which run R33
+  built again byte for byte.
 - Continuous integration (`make ci`): reference model tests, bench with
   coverage and mutants, the lean placement with its checks, the early
   sign-off run and the own checks.
@@ -312,14 +312,11 @@ Closed:
 
 Open (weaknesses and work not done, listed so that they are not lost):
 
-- The block on main is not signed off: no `make signoff` from a clean
-  checkout has passed with the SQ head fix. Run R32 (SIGNOFF PASS with 29
-  checks, with the clock report, the own checks and the model comparison
-  passing) ran in the working checkout (section "Run R32").
-- The latest register of run R32 arrives 0.1 ps inside the clock report's
-  350 ps limit at SS.
+- The latest register of the block on main (runs R32 and R33) arrives
+  0.1 ps inside the clock report's 350 ps limit at SS.
 - The patch stage's closing check (no register clock leaf over the limit
-  after the second route) has not been seen to fail. Its listing of leaves
+  after the second route) has not been seen to fail; it passed in runs R32
+  and R33. Its listing of leaves
   and hold misses, which the check uses, found the one leaf and the one
   hold miss that sign-off failed on the unpatched database (dry run,
   runs/r32_patch.rst).
@@ -365,7 +362,7 @@ Open (weaknesses and work not done, listed so that they are not lost):
   reached (R20). On R32's database a route of the changed nets alone read
   over two million markers in its first pass and passed 45 GB, with the
   other nets' guides kept or cleared; the markers were not read. The patch
-  stage therefore routes the whole block again (68 minutes), and a late
+  stage therefore routes the whole block again (57 to 68 minutes), and a late
   fix that needs new wires costs a full detailed route.
 - The patch stage splits a leaf on the flow's SS extraction, a bound from
   above on sign-off's TT check; a leaf could still read differently on
@@ -426,10 +423,12 @@ rebuilt from committed files. `make views` and `make signoff
 SIGNOFF_FLAGS=--record` build every stage, the views and the sign-off run;
 `signoff run --record` writes runs/signoff.csv, and the sign-off check
 `record` compares against it. runs/signoff.csv holds the figures of the
-last signed-off runs, R32's written by its sign-off run. Every
+last signed-off runs, R32's written by its sign-off run and written again,
+line for line the same, by run R33's. Every
 stage runs at 4 threads, the detailed router at its own 12. `make
 route-image` and `make chain-image` drew runs/nqe_final.png and
-runs/nqe_chains.png from run R32's final database. The ECO targets of
+runs/nqe_chains.png from run R32's final database, which run R33 rebuilt
+byte for byte. The ECO targets of
 release 1.3 (`make eco-*`) are in eco/eco.mk and eco/report.mk, which the
 Makefile no longer includes (section "Coalescing-time change").
 
